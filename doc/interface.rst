@@ -1,0 +1,492 @@
+Haarlem-CE interface
+====================
+
+Haarlem-CE has two clock domains. The carrier bus, the estimate port and the
+whole datapath run on ``clk`` (1.0 GHz). The APB port runs on ``pclk``
+(100 MHz), which is asynchronous to ``clk``. Everything a verification
+engineer needs to drive and check the block at its ports is given here. The
+arithmetic that produces the estimates is in the specification
+(``doc/spec.rst``), and the reference model implements both.
+
+Ports
+-----
+
+All ports are sampled or driven on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - main clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - reset of the ``clk`` domain, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     - APB clock, 10 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - west
+     - reset of the ``pclk`` domain, active low
+   * - ``cbus_in_i``
+     - in
+     - 12
+     - clk
+     - south
+     - carrier, in-phase part
+   * - ``cbus_in_q``
+     - in
+     - 12
+     - clk
+     - south
+     - carrier, quadrature part
+   * - ``cbus_in_index``
+     - in
+     - 15
+     - clk
+     - south
+     - carrier index k
+   * - ``cbus_in_channel``
+     - in
+     - 3
+     - clk
+     - south
+     - receive channel that owns the carrier
+   * - ``cbus_in_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - a carrier is on the bus
+   * - ``cbus_in_sos``
+     - in
+     - 1
+     - clk
+     - south
+     - first carrier of a symbol
+   * - ``cbus_in_eos``
+     - in
+     - 1
+     - clk
+     - south
+     - last carrier of a symbol
+   * - ``cbus_in_header``
+     - in
+     - 19
+     - clk
+     - south
+     - symbol header, see below
+   * - ``cbus_out_*``
+     - out
+     - 64
+     - clk
+     - north
+     - the eight ``cbus_in_*`` fields, one cycle later
+   * - ``est_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - an estimate pair is on the port
+   * - ``est_sos``
+     - out
+     - 1
+     - clk
+     - east
+     - estimate of the first carrier of a symbol
+   * - ``est_eos``
+     - out
+     - 1
+     - clk
+     - east
+     - estimate of the last carrier of a symbol
+   * - ``est_error``
+     - out
+     - 1
+     - clk
+     - east
+     - the symbol had an error at or before this carrier, and the values are zero
+   * - ``est_index``
+     - out
+     - 15
+     - clk
+     - east
+     - carrier index, as it arrived
+   * - ``est_h1_i``, ``est_h1_q``
+     - out
+     - 12 each
+     - clk
+     - east
+     - first transmitter's estimate
+   * - ``est_h2_i``, ``est_h2_q``
+     - out
+     - 12 each
+     - clk
+     - east
+     - second transmitter's estimate (zero in SISO)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - west
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - west
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - west
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - west
+     - APB response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - west
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - west
+     - scan chain inputs, chain 15 is the ``pclk`` chain
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - west
+     - scan chain outputs (0 in the RTL, driven once the chains are stitched)
+
+Numbers are two's complement. ``cbus_out_*`` repeats every ``cbus_in_*``
+field one cycle later, whatever the channel, the reset state or the mode,
+because the instances above depend on it. The register has no reset.
+
+Carrier bus
+-----------
+
+A symbol of one channel arrives as a burst: one carrier a cycle, in
+ascending index order from k = 0 to k = Kmax, with ``cbus_in_sos`` on the
+first carrier and ``cbus_in_eos`` on the last. The header is the same on
+every carrier of the symbol. Bursts of other channels and idle cycles may
+come between two symbols of a channel, and two symbols of one channel may
+also follow each other with no gap.
+
+The header fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 2:0
+     - FFT size
+     - 0 1K, 1 2K, 2 4K, 3 8K, 4 16K, 5 32K; 6 and 7 are invalid
+   * - 3
+     - extended carrier mode
+     - 1 extended; valid only with 8K, 16K and 32K
+   * - 6:4
+     - pilot pattern
+     - 0 to 7 for PP1 to PP8
+   * - 10:7
+     - pattern phase
+     - l mod Dy of the symbol
+   * - 11
+     - reference bit
+     - the frame-level PN bit p(l) of the symbol
+   * - 13:12
+     - symbol type
+     - 0 data, 1 P2, 2 frame closing; 3 is invalid
+   * - 14
+     - frame start
+     - set on every carrier of the first symbol of a T2 frame
+   * - 15
+     - MISO
+     - 1 MISO, 0 SISO
+   * - 18:16
+     - coefficient set
+     - 0 to 7, the interpolation filter set for this symbol
+
+A header is invalid if a field holds an invalid value, if the extended bit is
+set with 1K, 2K or 4K, or if the symbol has more than 4,645 pilot-bearing
+carriers (32K normal with PP1 is the only such case).
+
+Taking carriers
+---------------
+
+The block owns the channel number in ``CTRL.CHANNEL``. A carrier is *ours*
+when ``cbus_in_valid`` is 1 and ``cbus_in_channel`` equals the channel
+number. Each carrier of ours with ``cbus_in_sos`` set starts a symbol. The
+block *accepts* that symbol when the ``clk`` side is enabled at that cycle,
+and takes the channel number, the window shift and the enable for the whole
+symbol from that cycle. Carriers of ours outside an accepted symbol are
+ignored and get no estimate.
+
+Within an accepted symbol each cycle must carry the next carrier of ours. The
+first error of a symbol is the first of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - the carrier (or cycle) that is in error
+   * - the header of the first carrier is invalid, or its index is not 0
+     - the first carrier
+   * - a cycle without a carrier of ours before the end of symbol (a gap)
+     - that cycle; it has no carrier and so no estimate
+   * - a carrier whose index is not the previous index plus one
+     - that carrier
+   * - a carrier whose header differs from the first carrier's
+     - that carrier
+   * - a carrier with an index above Kmax, or ``cbus_in_eos`` on an index
+       other than Kmax
+     - that carrier
+   * - ``cbus_in_sos`` on a carrier of ours before the end of symbol
+     - the open symbol ends there with an error; the new carrier starts a new
+       symbol
+
+Every carrier of ours that arrives in an accepted symbol gets an estimate
+pair, exactly ``LATENCY`` cycles later. Carriers before the first error get
+normal estimates. The carrier in error and every later carrier of ours, up to
+and including the one with ``cbus_in_eos``, get zero values with
+``est_error`` set. ``est_sos`` and ``est_eos`` copy the carrier's strobes, so
+the end strobe always leaves when it arrived. After a gap the symbol stays
+open until a carrier of ours with ``cbus_in_eos`` or ``cbus_in_sos``
+arrives. Normal estimates resume at the next accepted symbol. Each symbol
+with an error adds one to ``ERRCNT`` and sets ``STATUS.ERROR``.
+
+The estimate port
+-----------------
+
+``LATENCY`` is 24 * floor(TAPS / 2) + 40 cycles, which is 136 at the planned
+TAPS of 8. A carrier that is on ``cbus_in_*`` at rising edge n of ``clk``
+has its estimate pair on ``est_*`` at rising edge n + ``LATENCY``. The
+latency does not depend on the pattern, the FFT size, the mode or the traffic
+of other channels. ``est_*`` is all zero in every cycle without an estimate.
+
+Reset
+-----
+
+Each reset passes through a two-flip-flop synchronizer in its own domain and
+acts on the registers synchronously. When ``rst_n`` is low at rising edge n of
+``clk``, the ``clk`` domain is held in reset from edge n + 2. When it is
+high again from edge m, the domain runs normally from edge m + 2. ``presetn``
+acts alike on ``pclk`` edges. A reset of one domain alone never stops the
+other.
+
+While the ``clk`` domain is in reset it takes no carrier and drives no
+estimate: ``est_*`` is zero from edge n + 2, and estimates of carriers still
+in the pipeline are lost. The ``clk`` copy of the configuration returns to
+disabled with a reload request. The request is carried to the ``pclk`` side,
+which sends ``CTRL`` and ``SHIFT`` again. Until they arrive the channel
+accepts no symbol, and afterwards it starts at the next start of symbol of
+its channel. The grid is invalidated, so estimates warm up again (see the
+specification). ``ERRCNT`` and ``STATUS`` return to zero.
+
+While the ``pclk`` domain is in reset ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are 0, and no transfer completes. The registers return to
+their defaults, and once the reset ends the ``pclk`` side sends ``CTRL`` and
+``SHIFT`` to the ``clk`` side. The channel is then disabled and stops at its
+next start of symbol, so what APB reads is what runs. Any APB transfer that
+starts while that transfer is in progress waits for it, with ``apb_pready``
+low.
+
+Registers
+---------
+
+Addresses are byte offsets on ``apb_paddr``. Transfers follow APB with
+``apb_pready``. A transfer to a register held in the ``pclk`` domain
+completes in its access cycle. A transfer that needs the ``clk`` domain holds
+``apb_pready`` low until a request and acknowledge handshake with the ``clk``
+side completes, usually within eight ``pclk`` cycles. While ``rst_n`` holds
+the ``clk`` domain in reset, such a transfer ends in its access cycle with
+``apb_pslverr`` and has no effect. A transfer that ends with
+``apb_pslverr`` never changes a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - contents
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - clk
+     - 0
+     - bit 0 ENABLE, bits 6:4 CHANNEL
+   * - 0x004
+     - ``SHIFT``
+     - RW
+     - clk
+     - 0
+     - bits 15:0 window shift s, two's complement, in samples
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - clk
+     - 0
+     - bit 0 ERROR, bit 1 NOEST (sticky, write 1 to clear); bit 2 RUNNING,
+       bit 3 BUSY, bit 4 RELOAD (read only)
+   * - 0x00C
+     - ``ERRCNT``
+     - RO
+     - clk
+     - 0
+     - bits 15:0 symbols with an error, saturating at 65,535
+   * - 0x010
+     - ``COEF_ADDR``
+     - RW
+     - pclk
+     - 0
+     - bits 7:0 coefficient word address, set * 32 + phase
+   * - 0x014
+     - ``COEF_CMD``
+     - W
+     - clk
+     -
+     - bit 0: 1 writes ``COEF_DATA`` to the word at ``COEF_ADDR``, 0 reads
+       the word into ``COEF_DATA``; reads as 0
+   * - 0x020 to 0x02C
+     - ``COEF_DATA0`` to ``COEF_DATA3``
+     - RW
+     - pclk
+     - 0
+     - bits 31:0, 63:32, 95:64 and 127:96 of the coefficient word
+   * - 0x030
+     - ``ID``
+     - RO
+     - pclk
+     - 0x48434531
+     - block identifier
+
+``CTRL`` and ``SHIFT`` are held in the ``pclk`` domain and copied to the
+``clk`` side. A write updates the ``pclk`` register and sends both registers
+to the ``clk`` side before it completes. A read returns the ``pclk``
+register at once. The ``clk`` side takes the new values at its next start of
+symbol, so a write during a symbol never changes that symbol's results.
+
+``STATUS`` and ``ERRCNT`` live in the ``clk`` domain, and every access to them
+goes through the handshake. A read returns a snapshot taken while the
+handshake was in the ``clk`` domain. ERROR is set when a symbol error is
+counted. NOEST is set when the time interpolator gives a zero estimate because
+no stored estimate is valid. RUNNING is the ``clk`` copy of ENABLE. BUSY is 1
+while an accepted symbol is open or any of its estimates or grid writes is
+still in the pipeline. RELOAD is 1 from a ``rst_n`` reset until the ``pclk``
+side has sent the configuration again. A write of 1 to ERROR or NOEST clears
+it, unless the same cycle sets it again, in which case it stays set. Writes to
+``ERRCNT`` and ``ID`` are ignored and end normally.
+
+``COEF_CMD`` reaches the coefficient SRAM through the handshake. It is
+accepted only while the datapath is disabled, that is RUNNING and BUSY are
+both 0. Otherwise it ends with ``apb_pslverr``. An accepted command
+increments ``COEF_ADDR`` by one, modulo 256. A read command loads the word
+into ``COEF_DATA0`` to ``COEF_DATA3``. The filter reads the SRAM every cycle
+of a symbol, so the two never meet.
+
+An access to any other offset ends at once with ``apb_pslverr``, and reads
+as 0.
+
+Coefficient words
+-----------------
+
+The coefficient SRAM holds 256 words of 128 bits: eight sets of 32 phases.
+Word ``set * 32 + r`` holds the filter for carriers at phase r (k mod Dx)
+of symbols that select that set. Tap j (0 to TAPS - 1) is a 12-bit two's
+complement value in bits 12j + 11 to 12j, scaled by 2^-11. Bits above the
+last tap are stored and read back but not used. Phases at and above Dx are
+never read.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``CTRL`` or ``SHIFT`` written during a symbol
+     - the symbol in progress keeps its values; the next start of symbol takes
+       the new ones
+   * - ENABLE cleared during a symbol
+     - that symbol completes with all its estimates; the next symbol is not
+       accepted
+   * - ``COEF_CMD`` while RUNNING or BUSY
+     - ``apb_pslverr``, no effect, ``COEF_ADDR`` unchanged
+   * - a write of 1 to ERROR or NOEST in the cycle that sets it
+     - the bit stays set
+   * - a symbol error while ``ERRCNT`` is 65,535
+     - the count stays at 65,535
+   * - ``rst_n`` during a handshake transfer
+     - the transfer ends with ``apb_pslverr`` once the ``pclk`` side sees
+       the reset, and has no effect on the ``clk`` side
+   * - ``presetn`` during a handshake transfer
+     - the transfer is abandoned; the ``clk`` side finishes or drops the
+       command, and the ``pclk`` side then sends the default configuration
+   * - an APB transfer in the first ``pclk`` cycle after ``presetn`` ends
+     - it waits, with ``apb_pready`` low, until the default configuration has
+       been sent, then completes
+   * - an APB transfer in the first ``pclk`` cycles after ``rst_n`` ends
+     - a transfer that needs the ``clk`` domain waits for the reload, then
+       completes; others complete at once
+   * - a carrier of ours in the first cycle after ``rst_n`` ends
+     - ignored, since the channel is not enabled before the reload
+   * - a symbol of another channel during our symbol
+     - a gap: our symbol is in error from that cycle
+   * - two symbols of ours with no gap between them
+     - both are processed; each gets its estimates at ``LATENCY``
+   * - the last carrier's estimate and the next symbol's first carrier
+     - independent; there is no minimum gap between symbols
+
+Pin order
+---------
+
+The carrier bus pins take the same x offsets on the south and north edges,
+so that stacked instances abut. From west to east they are, on both edges:
+``i[0..11]``, ``q[0..11]``, ``index[0..14]``, ``channel[0..2]``,
+``valid``, ``sos``, ``eos``, ``header[0..18]``. On the east edge, below the
+notch and from south to north: ``est_valid``, ``est_sos``, ``est_eos``,
+``est_error``, ``est_index[0..14]``, ``est_h1_i[0..11]``,
+``est_h1_q[0..11]``, ``est_h2_i[0..11]``, ``est_h2_q[0..11]``. On the west
+edge, from south to north: ``scan_in[0..15]``, ``scan_out[0..15]``,
+``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``presetn``, ``pclk``,
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0..11]``,
+``apb_pwdata[0..31]``, ``apb_prdata[0..31]``, ``apb_pready``,
+``apb_pslverr``. The coordinates are written by the floorplan script.

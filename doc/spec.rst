@@ -1,0 +1,307 @@
+Haarlem-CE specification
+========================
+
+Haarlem-CE estimates the channel of one DVB-T2 receive channel in MISO mode.
+It reads its channel's FFT output from the carrier bus, finds the scattered
+pilots, separates the two transmitters, keeps the two newest pilot estimates
+of every pilot-bearing carrier in SRAM, extrapolates them in time to the
+current symbol, and interpolates in frequency to every active carrier. It is
+hardened once as an ASAP7 macro at 1.0 GHz and placed eight times in one
+column, so the carrier bus also passes through it to the instance above.
+
+The ports, registers, resets and the behaviour at the ports are in
+``doc/interface.rst``. This page gives the arithmetic, the structure, the
+memories, the clocks, the floorplan and the budgets. The reference model in
+``model/`` implements the arithmetic bit for bit, and the RTL must match it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - carrier feedthrough
+     - ``carrier_feedthrough``
+     - one register from ``cbus_in_*`` to ``cbus_out_*``, with no reset
+   * - pilot locator
+     - ``pilot_locator``
+     - channel filter, symbol framing and errors, pilot positions, reference
+       PRBS, BPSK stripping
+   * - MISO separator
+     - ``miso_separator``
+     - one estimate per transmitter from each pilot and its partner
+   * - grid engine
+     - ``grid_engine``
+     - eight ``grid_sram`` wrappers, read once and written back once per
+       symbol
+   * - time interpolator
+     - ``time_interpolator``
+     - symbol count, per-phase table, invalidation, extrapolation in time
+   * - frequency interpolator
+     - ``frequency_interpolator``
+     - phase rotation, polyphase FIR of ``TAPS`` taps per transmitter,
+       inverse rotation, ``coef_sram`` wrapper
+   * - APB registers
+     - ``apb_registers``
+     - registers, coefficient access and the handshake to the ``clk`` side
+
+Shared cells sit behind wrappers: ``clock_gate`` (ASAP7 ICG),
+``sync_cell`` (two-flop synchronizer) and ``reset_sync``.
+
+Notation
+--------
+
+Every value is an integer. rnd(x, n) divides by 2^n and rounds to nearest,
+ties away from zero: sign(x) * floor((abs(x) + 2^(n-1)) / 2^n). sat(x)
+limits x to the 12-bit range -2048 to 2047. A complex value is a pair (I, Q),
+and each operation below applies to both parts unless the formula mixes them.
+Every unit's output is rounded and saturated to 12 bits, as written.
+
+Pilot geometry
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT size
+     - N
+     - Kmax normal
+     - Kmax extended
+     - K_ext
+   * - 1K
+     - 1024
+     - 852
+     -
+     -
+   * - 2K
+     - 2048
+     - 1704
+     -
+     -
+   * - 4K
+     - 4096
+     - 3408
+     -
+     -
+   * - 8K
+     - 8192
+     - 6816
+     - 6912
+     - 48
+   * - 16K
+     - 16384
+     - 13632
+     - 13920
+     - 144
+   * - 32K
+     - 32768
+     - 27264
+     - 27840
+     - 288
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - PP1
+     - PP2
+     - PP3
+     - PP4
+     - PP5
+     - PP6
+     - PP7
+     - PP8
+   * - Dx
+     - 3
+     - 6
+     - 6
+     - 12
+     - 12
+     - 24
+     - 24
+     - 6
+   * - Dy
+     - 4
+     - 2
+     - 4
+     - 2
+     - 4
+     - 2
+     - 4
+     - 16
+
+K_ext is 0 in normal carrier mode. The pilot-bearing carriers are the carriers
+k = q * Dx for q = 0 to P_last = floor(Kmax / Dx). At most 4,645 of them
+exist in a valid header. The phase of pilot-bearing carrier q is
+ph(q) = (q - K_ext / Dx) mod Dy. A data symbol whose pattern phase is l mod Dy
+has a scattered pilot on every pilot-bearing carrier with ph(q) = l mod Dy,
+which is the DVB-T2 rule (k - K_ext) mod (Dx Dy) = Dx (l mod Dy). P2 and
+frame closing symbols are not searched for pilots.
+
+The reference sequence w(k) comes from an 11-bit register s, set to all ones
+at k = 0. For each carrier in turn, w(k) is bit 10 of s, and s then shifts
+left by one with (bit 10 xor bit 8) entering at bit 0. This is the generator
+x^11 + x^2 + 1, indexed from bus carrier 0 in both carrier modes. The pilot's
+reference bit is r(k) = w(k) xor p, with p the header's reference bit. The
+locator strips the BPSK modulation: z = y when r(k) is 0, and
+z = sat(-y) when it is 1. The boost of the pilot amplitude is not divided
+out, so the estimates carry the pattern's pilot boost, which the equalizer
+removes with its own per-pattern gain.
+
+Symbols and the grid
+--------------------
+
+The time interpolator numbers the accepted symbols of the channel with an
+8-bit count c (c of the first accepted symbol after reset is 0, and the
+count wraps). It keeps, for each of the 16 possible phases, the counts
+T_new and T_old of the two newest data symbols of that phase. The grid holds,
+for every pilot-bearing carrier and each transmitter, the newest and the
+older estimate, E_new and E_old, each with a valid bit.
+
+A flag INV marks the grid as stale. It is set by a ``rst_n`` reset, by a
+carrier of ours with a start of symbol that is not accepted, by the ``clk``
+copy of ENABLE changing from 0 to 1, and by every symbol error (including an
+error that the same start of symbol causes to the open symbol). At the start
+of each accepted symbol with a valid header, the symbol decides once whether
+it reads the grid as *fresh* (every entry invalid). It does when INV is set,
+or when its FFT size, carrier mode, pattern or MISO bit differs from the
+configuration that the grid was last written with. A data symbol also reads it
+fresh on a phase jump: when no frame start has been seen on any accepted
+symbol since the previous data symbol (this one included), and its phase is
+not (previous data phase + c - previous data c) mod Dy.
+
+At the start of a data symbol, after that decision, INV is cleared, the
+grid's configuration becomes the symbol's, its phase and count are kept for
+the next jump check, and the table row of its phase moves on:
+T_old = T_new, T_new = c. A P2 or frame closing symbol changes none of these.
+
+During a data symbol every grid word that holds carriers up to P_last is read
+once and written back once. For a pilot carrier, E_old takes E_new (with its
+valid bit) and E_new takes the new estimate, valid. On a fresh symbol E_old is
+written invalid instead, and every other carrier of the word is written with
+both entries invalid. Words past the first error of the symbol are neither
+read nor written. A P2 or frame closing symbol reads the grid and writes
+nothing.
+
+Time interpolation
+------------------
+
+For pilot-bearing carrier q of a symbol with count c, the time interpolator
+gives one value per transmitter, TI(q). On a data symbol, a pilot carrier's
+value is the separator's new estimate. Every other carrier is extrapolated
+from its stored entries (all invalid on a fresh symbol), with the table row of
+its phase:
+
+- a1 = (c - T_new) mod 256 and d = (T_new - T_old) mod 256;
+- if both entries are valid, 1 <= d <= 31 and a1 <= 31:
+  W = min(a1 * R(d), 8191) with R(d) = floor((4096 + floor(d / 2)) / d),
+  and TI = sat(E_new + rnd((E_new - E_old) * W, 12));
+- else if E_new is valid, TI = E_new;
+- else TI = 0, and STATUS.NOEST is set.
+
+NOEST counts only carriers q that arrived before the symbol's first error.
+
+MISO separation
+---------------
+
+The second transmitter inverts its scattered pilots on odd pilot-bearing
+carriers, s(q) = +1 for even q and -1 for odd q. Since Dy is even, every pilot
+of one symbol has the same sign, so each pilot is paired with its neighbour
+q' = q - 1 (q' = 1 for q = 0), whose value this symbol is its own
+extrapolation TI(q') and whose sign is -s(q). With z the stripped pilot and
+(h1', h2') the neighbour's two values, the rebuilt neighbour pilot is
+z' = h1' - s(q) h2', kept at full width, and
+
+- H1 = sat(rnd(z + z', 1)),
+- H2 = sat(rnd(s(q) (z - z'), 1)).
+
+In SISO, H1 = z and H2 = 0.
+
+Frequency interpolation
+-----------------------
+
+The filter works on the carriers of one symbol at a time. Let Q_avail be the
+highest q whose carrier q * Dx arrived before the symbol's first error
+(P_last for a symbol without error).
+
+The window shift s (``SHIFT``, 16 bits, two's complement, taken at the start
+of symbol) turns into a phase word for carrier k:
+phi(k) = (s * k * 2^(16 - log2 N)) mod 2^16, one turn being 2^16. The phasor
+P(phi) = (C, S) is made by a CORDIC:
+
+- quadrant u = phi >> 14 and residue z = phi mod 2^14; x = 9944, y = 0;
+- for i = 0 to 13: if z >= 0, then x, y, z = x - (y >> i), y + (x >> i),
+  z - A(i); else x, y, z = x + (y >> i), y - (x >> i), z + A(i), where
+  >> shifts right arithmetically (rounding down) and A = 8192, 4836, 2555,
+  1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (2^16 atan(2^-i) / 2 pi,
+  rounded);
+- the quadrant turns (x, y) into (x, y), (-y, x), (-x, -y) or (y, -x) for
+  u = 0, 1, 2, 3;
+- C = sat(rnd(x, 3)) and S = sat(rnd(y, 3)) of the turned pair.
+
+C and S are 2047 cos and 2047 sin of the angle within 1.5. A complex product
+with a phasor is cmul((a, b), (C, S)) = (sat(rnd(a C - b S, 11)),
+sat(rnd(a S + b C, 11))).
+
+1. Rotation: v(q) = cmul(TI(q), P(phi(q Dx))) for q = 0 to Q_avail, for each
+   transmitter. This moves the channel's impulse response to the filter's
+   centre, so that a real filter serves.
+2. Filter: for output carrier k, p = floor(k / Dx) and r = k mod Dx. Tap j
+   (0 to TAPS - 1) takes v(q_j) with
+   q_j = min(max(p - ceil(TAPS / 2) + 1 + j, 0), Q_avail), so the edge
+   values repeat beyond the first and last available pilot-bearing carriers.
+   With c_j the taps of coefficient word set * 32 + r,
+   F = sat(rnd(sum of c_j v(q_j), 11)), for each part and transmitter.
+3. Inverse rotation: the estimate is cmul(F, (C, -S)) with (C, S) = P(phi(k)).
+
+Carriers from the first error on give zero estimates (``doc/interface.rst``).
+
+Latency
+-------
+
+The filter needs values up to floor(TAPS / 2) pilot-bearing carriers above the
+output carrier, which is 24 * floor(TAPS / 2) carriers at Dx = 24 (96 at the
+planned 8 taps, 120 at 10). ``LATENCY`` is that lookahead for Dx = 24 plus a
+fixed 40 cycles of pipeline, 136 at 8 taps and 160 at 10. The pipeline budget
+of 40 cycles covers the input register, locator, separator, rotation, window,
+coefficient read, filter, inverse rotation and output register. A smaller Dx
+leaves values waiting longer in the filter's queue, so the latency is the same
+in every pattern.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - size
+     - count
+     - contents
+   * - ``grid_sram``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0 um
+     - 8
+     - grid words, four per transmitter
+   * - ``coef_sram``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0 um
+     - 1
+     - eight sets of 32 filter phases
+
+A grid word of transmitter t holds the five pilot-bearing carriers
+q = 5w to 5w + 4. Word w sits in SRAM 4t + (w mod 4) at address floor(w / 4),
+so 929 words per transmitter cover 4,645 carriers. Slot j = q mod 5 keeps
+E_new in bits 48j + 23 to 48j and E_old in bits 48j + 47 to 48j + 24, each
+with I in the upper 12 bits. Bits 240 + 2j and 241 + 2j are the valid bits of
+E_new and E_old. At Dx = 3 a word's five carriers pass in 15 cycles, so a
+transmitter needs at most one read and one write in 15 cycles, and
+single-port memories suffice.
+
+Both macros have only a typical timing view, so they are timed with a 10%
+derate. Their read data leave 218 ps after the clock and go through one 4:1
+select per transmitter into a register beside the macros.
