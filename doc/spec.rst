@@ -305,3 +305,134 @@ single-port memories suffice.
 Both macros have only a typical timing view, so they are timed with a 10%
 derate. Their read data leave 218 ps after the clock and go through one 4:1
 select per transmitter into a register beside the macros.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - drives
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - carrier bus, datapath, SRAMs, the ``clk`` side of the APB handshake
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns, ``scan_en`` and ``test_mode`` are 1, and every scan chain stays in one
+clock domain: 15 chains on ``clk`` and one on ``pclk``.
+
+Clock gates sit behind the ``clock_gate`` wrapper, whose test enable is
+``test_mode`` or ``scan_en``. They gate the frequency interpolator's pipeline,
+the grid word registers and the APB register bank. A gate's enable is the
+unit's own activity or a drain counter loaded at the end of a symbol, so the
+last estimates and write-backs of a burst leave even when the next burst of
+this channel is a whole symbol period away (design review finding R3).
+
+Each reset goes through ``reset_sync`` in its own domain and reaches the
+registers as a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous reset. Configuration crosses from ``pclk`` to ``clk``, and
+status and read data cross back, by a four-phase request and acknowledge
+handshake with two-flop synchronizers (``sync_cell``). Command, address and
+data are held stable while the request is up, so they are sampled only after
+the synchronized request has arrived. The raw ``rst_n`` also reaches the
+``pclk`` side through a ``sync_cell``, so that an access ends with
+``apb_pslverr`` instead of waiting for a domain in reset.
+
+Floorplan
+---------
+
+The outline is a rectangle of width W and height 1.2 W with a notch of W/4
+by 0.4 W cut at the north-east corner for the channel's synchronizer macro,
+so its area is 1.1 W^2. The notch is kept free of cells, pins and wires on
+every layer.
+
+The size follows from the cells and the macros. The nine macros cover
+8 x 2,793 + 1,404 = 23,750 um^2. The planned 52,000 synthesized cells at
+about 0.12 um^2 each take 6,300 um^2, and scan, the clock tree, hold and
+timing repair add about 15%, so the placed cells come to about 7,300 um^2.
+At 54% utilization over the notched core that needs
+(23,750 + 7,300) / 0.54 = 57,500 um^2, which gives W = 230 um, H = 276 um and
+a notch of 57.5 by 92 um. The outline is fixed at RTL freeze from the cell
+area of the first routed layout.
+
+- The eight grid SRAMs stand in four columns of two in the north-west, west
+  of the notch (172 um wide there). The two columns of a transmitter face each
+  other, one of them mirrored, so that their left-edge pins look into a
+  shared channel that holds that transmitter's 4:1 select, word registers and
+  write merge.
+- The pilot locator and separator sit along the south edge beside the
+  carrier-bus pins. The time interpolator lies below the SRAM block, and the
+  frequency interpolator and ``coef_sram`` lie in the south-east below the
+  notch, beside the ``est_`` pins. The read buses thus run south from the
+  channels and converge on the interpolators around the notch.
+- The carrier-bus pins take the same x offsets on the south and north edges,
+  in one band west of the notch that follows a channel of the SRAM block. The
+  feedthrough registers are fenced at mid-height in that band, so each side
+  has about 140 um of wire.
+- APB, clocks, resets and scan pins are on the west edge.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation
+   * - carrier bus in and out
+     - 350 ps inside, 650 ps outside
+     - the specification gives 350 ps outside; the neighbour's own
+       pin-to-register path is that outside delay, so each instance also keeps
+       its own paths within 350 ps, and the constraints state 650 ps
+   * - estimates
+     - 550 ps inside
+     - 450 ps outside to the equalizer
+   * - APB
+     - 5.5 ns inside
+     - 4.5 ns outside, in and out, of the 10 ns ``pclk`` period
+   * - clock tree
+     - 350 ps insertion, 80 ps skew at SS
+     - the tree runs on M5 and M6 with a non-default rule; the SRAM clock pins
+       are fed about 40 ps ahead of the register leaves, which gives their
+       inputs the 50 ps of hold that the macro asks for (design review
+       finding R9) and is reported beside the skew
+   * - setup margin before routing
+     - WNS no worse than -50 ps after placement
+     - slow corner with scan, clock gates, 5% OCV and the uncertainties in
+   * - latency
+     - 136 cycles at 8 taps, at most 160
+     - 96 cycles of lookahead at Dx = 24 and 40 of pipeline
+   * - static IR drop
+     - 3% of the supply per rail
+     - SRAMs at 4 mW each and the coefficient SRAM at 2.5 mW, with the
+       workload's cell power; the chip's own share of drop is outside this
+       block's budget
+   * - SLVT cells
+     - at most 25% of cells
+     - synthesis maps to LVT first and SLVT goes only where paths need it
+
+Power grid
+----------
+
+M1 rails with M2 followpins carry the rows. M5 and M6 straps run over the
+logic and over the macros, whose supply pins are on M4. M8 and M9 straps carry
+the block's VDD and VSS pins on M9, where the chip's grid connects. M6 and M8
+both run horizontally, so M8 reaches the M5 straps through stacked vias.
+Signals use M1 to M7.
+
+Flow
+----
+
+Synthesis, floorplan, power grid, scan swap, placement, scan stitching,
+clock tree, routing, fill, ECO and GDS are one Tcl script each, driven by
+make, with a database saved after each stage. The tools that run each step are
+listed in ``tools/README.rst``.
