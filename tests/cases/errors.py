@@ -1,0 +1,91 @@
+"""Symbol errors of every kind and a phase jump, each followed by 2 * Dy good symbols."""
+
+from scenario import STATUS, Burst, Medium
+
+SEED = 909
+OPTIONS = dict(channel=1)
+
+
+def recover(sc, count=4):
+    for _ in range(count):
+        sc.symbol('1K', pp=4)
+        sc.others(1, lengths=(20, 100))
+
+
+def build(sc):
+    sc.medium = Medium(sc.rng, paths=3, centre=0.0, spread=1.0, doppler=0.002)
+    sc.load_sets([2])
+    sc.configure(enable=1, shift=0)
+    sc.settle()
+    recover(sc, 2)
+
+    # missing valid cycle inside a 4K symbol
+    sc.frame()
+    burst = sc.symbol('4K', pp=4, put=False)
+    burst.insert(2000, Burst(1))
+    sc.put(burst)
+    sc.frame()
+    recover(sc)
+
+    # another channel's carrier just before our last one
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.insert(852, sc.other(3, length=1, put=False))
+    sc.put(burst)
+    recover(sc)
+
+    # carriers out of order
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.swap(500, 501)
+    sc.put(burst)
+    recover(sc)
+
+    # header change inside the symbol
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.header[300:] ^= 1 << 11
+    sc.put(burst)
+    recover(sc)
+
+    # early end of symbol
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.cut(601)
+    sc.put(burst)
+    sc.idle(10)
+    recover(sc)
+
+    # start of symbol while open: the open symbol ends with an error there
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.cut(700, eos=False)
+    sc.put(burst)
+    recover(sc)
+
+    # index above Kmax
+    burst = sc.symbol('1K', pp=4, put=False)
+    tail = burst.take(850)
+    tail.index += 3
+    tail.eos[:] = 0
+    tail.eos[-1] = 1
+    burst.eos[-1] = 0
+    burst.insert(len(burst), tail)
+    sc.put(burst)
+    recover(sc)
+
+    # a gap, then the symbol stays open until our next start of symbol
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.insert(300, sc.other(5, length=20, put=False))
+    burst.cut(500, eos=False)
+    sc.put(burst)
+    sc.idle(50)
+    recover(sc)
+
+    # a skipped symbol: the phase jumps with no frame start
+    sc.frame_symbol += 1
+    recover(sc)
+
+    sc.idle(600)
+    sc.read_status(0x07, errors=8)
+
+    # ERROR and NOEST are cleared by writing 1; ERRCNT stays
+    sc.write(STATUS, 0x01)
+    sc.read_status(0x06, errors=8)
+    sc.write(STATUS, 0x02)
+    sc.read_status(0x04, errors=8)
