@@ -1,0 +1,1 @@
+tb/haarlem_ce_tb.sv
