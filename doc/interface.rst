@@ -241,9 +241,9 @@ The header fields:
      - coefficient set
      - 0 to 7, the interpolation filter set for this symbol
 
-A header is invalid if a field holds an invalid value, if the extended bit is
-set with 1K, 2K or 4K, or if the symbol has more than 4,645 pilot-bearing
-carriers (32K normal with PP1 is the only such case).
+A header is invalid if a field holds an invalid value, if the pattern phase is
+Dy or more, if the extended bit is set with 1K, 2K or 4K, or if the symbol has more than 4,645 pilot-bearing
+carriers (32K with PP1, in either carrier mode).
 
 Taking carriers
 ---------------
@@ -254,7 +254,9 @@ number. Each carrier of ours with ``cbus_in_sos`` set starts a symbol. The
 block *accepts* that symbol when the ``clk`` side is enabled at that cycle,
 and takes the channel number, the window shift and the enable for the whole
 symbol from that cycle. Carriers of ours outside an accepted symbol are
-ignored and get no estimate.
+ignored and get no estimate. While a symbol is open, a gap is judged against
+the channel number taken at its start, and a new start against the current
+channel number.
 
 Within an accepted symbol each cycle must carry the next carrier of ours. The
 first error of a symbol is the first of these:
@@ -309,8 +311,9 @@ acts alike on ``pclk`` edges. A reset of one domain alone never stops the
 other.
 
 While the ``clk`` domain is in reset it takes no carrier and drives no
-estimate: ``est_*`` is zero from edge n + 2, and estimates of carriers still
-in the pipeline are lost. The ``clk`` copy of the configuration returns to
+estimate: the registers clear at edge n + 2, so ``est_*`` is zero when
+sampled at edge n + 3 and later, and estimates of carriers still in the
+pipeline are lost. The ``clk`` copy of the configuration returns to
 disabled with a reload request. The request is carried to the ``pclk`` side,
 which sends ``CTRL`` and ``SHIFT`` again. Until they arrive the channel
 accepts no symbol, and afterwards it starts at the next start of symbol of
@@ -332,7 +335,8 @@ Addresses are byte offsets on ``apb_paddr``. Transfers follow APB with
 ``apb_pready``. A transfer to a register held in the ``pclk`` domain
 completes in its access cycle. A transfer that needs the ``clk`` domain holds
 ``apb_pready`` low until a request and acknowledge handshake with the ``clk``
-side completes, usually within eight ``pclk`` cycles. While ``rst_n`` holds
+side completes, usually within eight ``pclk`` cycles. Bits outside the
+defined fields read as 0 and are not stored. While ``rst_n`` holds
 the ``clk`` domain in reset, such a transfer ends in its access cycle with
 ``apb_pslverr`` and has no effect. A transfer that ends with
 ``apb_pslverr`` never changes a register.
@@ -418,7 +422,8 @@ it, unless the same cycle sets it again, in which case it stays set. Writes to
 accepted only while the datapath is disabled, that is RUNNING and BUSY are
 both 0. Otherwise it ends with ``apb_pslverr``. An accepted command
 increments ``COEF_ADDR`` by one, modulo 256. A read command loads the word
-into ``COEF_DATA0`` to ``COEF_DATA3``. The filter reads the SRAM every cycle
+into ``COEF_DATA0`` to ``COEF_DATA3``. A read of ``COEF_CMD`` is answered at
+once with 0. The filter reads the SRAM every cycle
 of a symbol, so the two never meet.
 
 An access to any other offset ends at once with ``apb_pslverr``, and reads

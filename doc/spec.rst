@@ -156,7 +156,9 @@ Symbols and the grid
 
 The time interpolator numbers the accepted symbols of the channel with an
 8-bit count c (c of the first accepted symbol after reset is 0, and the
-count wraps). It keeps, for each of the 16 possible phases, the counts
+count wraps). The count also advances on an accepted symbol whose header is
+invalid or whose first index is not 0, but such a symbol makes no fresh
+decision and moves no table row. It keeps, for each of the 16 possible phases, the counts
 T_new and T_old of the two newest data symbols of that phase. The grid holds,
 for every pilot-bearing carrier and each transmitter, the newest and the
 older estimate, E_new and E_old, each with a valid bit.
@@ -202,7 +204,9 @@ its phase:
 - else if E_new is valid, TI = E_new;
 - else TI = 0, and STATUS.NOEST is set.
 
-NOEST counts only carriers q that arrived before the symbol's first error.
+NOEST counts only carriers q that are not pilots of the symbol and arrived
+before its first error. The read of carrier 1 as the partner of a pilot at
+q = 0 does not count by itself.
 
 MISO separation
 ---------------
@@ -242,7 +246,7 @@ P(phi) = (C, S) is made by a CORDIC:
   u = 0, 1, 2, 3;
 - C = sat(rnd(x, 3)) and S = sat(rnd(y, 3)) of the turned pair.
 
-C and S are 2047 cos and 2047 sin of the angle within 1.5. A complex product
+C and S are 2047 cos and 2047 sin of the angle within 1.6. A complex product
 with a phasor is cmul((a, b), (C, S)) = (sat(rnd(a C - b S, 11)),
 sat(rnd(a S + b C, 11))).
 
@@ -258,6 +262,16 @@ sat(rnd(a S + b C, 11))).
 3. Inverse rotation: the estimate is cmul(F, (C, -S)) with (C, S) = P(phi(k)).
 
 Carriers from the first error on give zero estimates (``doc/interface.rst``).
+
+The filter keeps the rotated values of the symbols in flight in a queue of
+8 * floor(TAPS / 2) + 12 entries. Ordinary traffic, including symbols that
+follow each other with no gap, needs at most 8 * floor(TAPS / 2) + 4. A run of
+symbols cut to a few carriers each by errors or early starts, packed into
+about 100 cycles, can overflow it. The oldest values are then dropped and the
+estimates of those short symbols are wrong, while their flags, index and
+timing stay right, and the first symbol after the run is exact again. This is
+a known departure from the model. An exact queue would need
+24 * floor(TAPS / 2) + 10 entries, which costs 6,000 to 10,000 more cells.
 
 Latency
 -------
