@@ -245,8 +245,16 @@ module apb_pclk_side (
       if (local_write && at_coef_addr) begin
         coef_addr <= apb_pwdata[7:0];
       end
+      // One fixed select per word. A variable select on the left becomes a
+      // shift with a negative offset once elaborated, and the simulator then
+      // drops every write above the first word.
       if (local_write && at_coef_data) begin
-        coef_data[32 * word[1:0] +: 32] <= apb_pwdata;
+        case (word[1:0])
+          2'd0: coef_data[31:0] <= apb_pwdata;
+          2'd1: coef_data[63:32] <= apb_pwdata;
+          2'd2: coef_data[95:64] <= apb_pwdata;
+          2'd3: coef_data[127:96] <= apb_pwdata;
+        endcase
       end
 
       if (start_push) begin
