@@ -294,8 +294,8 @@ with an error adds one to ``ERRCNT`` and sets ``STATUS.ERROR``.
 The estimate port
 -----------------
 
-``LATENCY`` is 24 * floor(TAPS / 2) + 40 cycles, which is 136 at the planned
-TAPS of 8. A carrier that is on ``cbus_in_*`` at rising edge n of ``clk``
+``LATENCY`` is 24 * floor(TAPS / 2) + 40 cycles, which is 136 at the block's
+TAPS of 9 (and at the planned 8). A carrier that is on ``cbus_in_*`` at rising edge n of ``clk``
 has its estimate pair on ``est_*`` at rising edge n + ``LATENCY``. The
 latency does not depend on the pattern, the FFT size, the mode or the traffic
 of other channels. ``est_*`` is all zero in every cycle without an estimate.

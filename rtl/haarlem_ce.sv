@@ -1,6 +1,6 @@
 // Haarlem-CE: DVB-T2 MISO pilot channel estimator of one receive channel
 module haarlem_ce #(
-  parameter int TAPS = 8
+  parameter int TAPS = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,
