@@ -335,11 +335,12 @@ Addresses are byte offsets on ``apb_paddr``. Transfers follow APB with
 ``apb_pready``. A transfer to a register held in the ``pclk`` domain
 completes in its access cycle. A transfer that needs the ``clk`` domain holds
 ``apb_pready`` low until a request and acknowledge handshake with the ``clk``
-side completes, usually within eight ``pclk`` cycles. Bits outside the
+side completes, usually within eight ``pclk`` cycles. Apart from the
+``COEF_CMD`` case under Where requests meet, a transfer that ends with
+``apb_pslverr`` never changes a register. Bits outside the
 defined fields read as 0 and are not stored. While ``rst_n`` holds
 the ``clk`` domain in reset, such a transfer ends in its access cycle with
-``apb_pslverr`` and has no effect. A transfer that ends with
-``apb_pslverr`` never changes a register.
+``apb_pslverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,9 @@ once with 0. The filter reads the SRAM every cycle
 of a symbol, so the two never meet.
 
 An access to any other offset ends at once with ``apb_pslverr``, and reads
-as 0.
+as 0. Outside the access phase of a transfer (``apb_psel`` and
+``apb_penable`` both 1), ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+are 0.
 
 Coefficient words
 -----------------
@@ -461,7 +464,11 @@ Where requests meet
      - the count stays at 65,535
    * - ``rst_n`` during a handshake transfer
      - the transfer ends with ``apb_pslverr`` once the ``pclk`` side sees
-       the reset, and has no effect on the ``clk`` side
+       the reset. A ``COEF_CMD`` write that reached the ``clk`` side in the
+       two cycles before its reset took hold may still have written the
+       coefficient word (once or twice), so software reloads the coefficients
+       after a ``rst_n`` reset. Other commands have no effect on the ``clk``
+       side.
    * - ``presetn`` during a handshake transfer
      - the transfer is abandoned; the ``clk`` side finishes or drops the
        command, and the ``pclk`` side then sends the default configuration
