@@ -34,6 +34,15 @@ class Medium:
             self.gain.append(gain)
             self.doppler.append(rng.uniform(-doppler, doppler, paths))
 
+    @classmethod
+    def echoes(cls, delays, gains):
+        """A static medium with the given echoes, one list of delays and gains per transmitter."""
+        medium = cls.__new__(cls)
+        medium.delay = [np.asarray(d, dtype=float) for d in delays]
+        medium.gain = [np.asarray(g, dtype=complex) for g in gains]
+        medium.doppler = [np.zeros(len(d)) for d in delays]
+        return medium
+
     def response(self, k, time):
         k = np.asarray(k, dtype=float)
         out = []

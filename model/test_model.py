@@ -9,6 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import haarlem_ce_model as model  # noqa: E402
+import vectors  # noqa: E402
 from haarlem_ce_model import (  # noqa: E402
     HaarlemCE, Header, cmul, cordic, latency_for, rnd, sat)
 from scenario import Medium, Scenario  # noqa: E402
@@ -325,3 +326,17 @@ def test_clk_reset_keeps_estimates_due_before_it_acts():
     due = lines['cycle'] + latency_for(8)
     assert due.max() == start + 500 + 2
     assert lines['cycle'].max() < start + 500
+
+
+# What the cases must keep reaching
+
+def test_shift_case_saturates_both_transmitters():
+    lines = vectors.build('shift', vectors.rtl_taps())[3]
+    for key in ('h1i', 'h1q', 'h2i', 'h2q'):
+        assert (lines[key] == 2047).any() and (lines[key] == -2048).any()
+
+
+def test_errors_case_stops_before_the_second_pilot_bearing_carrier():
+    ce = vectors.build('errors', vectors.rtl_taps())[4]
+    early = [s for s in ce.symbols if s.ok and s.error is not None and 0 < s.error <= s.header.dx]
+    assert len(early) == 3

@@ -488,7 +488,8 @@ module haarlem_ce_tb;
     apb_queue_done = 1'b1;
   end
 
-  // APB outputs: never unknown, and 0 while the pclk domain is held in reset
+  // APB outputs: never unknown, 0 while the pclk domain is held in reset, and
+  // 0 outside the access phase of a transfer
 
   logic [2:0] presetn_history = 3'b111;
 
@@ -500,6 +501,10 @@ module haarlem_ce_tb;
       end
       else if (presetn_history[2:1] == 2'b00 && {apb_prdata, apb_pready, apb_pslverr} != '0) begin
         bench_error($sformatf("APB outputs not 0 in reset: prdata %h pready %b pslverr %b",
+                              apb_prdata, apb_pready, apb_pslverr));
+      end
+      else if (!(apb_psel && apb_penable) && {apb_prdata, apb_pready, apb_pslverr} != '0) begin
+        bench_error($sformatf("APB outputs not 0 outside an access phase: prdata %h pready %b pslverr %b",
                               apb_prdata, apb_pready, apb_pslverr));
       end
     end

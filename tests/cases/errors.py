@@ -1,4 +1,5 @@
-"""Symbol errors of every kind and a phase jump, each followed by 2 * Dy good symbols."""
+"""Symbol errors of every kind and a phase jump, each followed by 2 * Dy good symbols, and
+three first errors before the second pilot-bearing carrier, each followed by two."""
 
 from scenario import STATUS, Burst, Medium
 
@@ -6,15 +7,15 @@ SEED = 909
 OPTIONS = dict(channel=1)
 
 
-def recover(sc, count=4):
+def recover(sc, count=4, pp=4):
     for _ in range(count):
-        sc.symbol('1K', pp=4)
+        sc.symbol('1K', pp=pp)
         sc.others(1, lengths=(20, 100))
 
 
 def build(sc):
     sc.medium = Medium(sc.rng, paths=3, centre=0.0, spread=1.0, doppler=0.002)
-    sc.load_sets([2])
+    sc.load_sets([2, 3])
     sc.configure(enable=1, shift=0)
     sc.settle()
     recover(sc, 2)
@@ -81,11 +82,30 @@ def build(sc):
     sc.frame_symbol += 1
     recover(sc)
 
+    # A first error before carrier 24, the second pilot-bearing carrier of PP7,
+    # leaves the filter only v(0): a gap at carrier 5, a carrier out of order at
+    # 10 and an early end of symbol at 20
+    sc.frame()
+    burst = sc.symbol('1K', pp=7, put=False)
+    burst.insert(5, Burst(1))
+    sc.put(burst)
+    recover(sc, 2, pp=7)
+
+    burst = sc.symbol('1K', pp=7, put=False)
+    burst.swap(10, 11)
+    sc.put(burst)
+    recover(sc, 2, pp=7)
+
+    burst = sc.symbol('1K', pp=7, put=False)
+    burst.cut(21)
+    sc.put(burst)
+    recover(sc, 2, pp=7)
+
     sc.idle(600)
-    sc.read_status(0x07, errors=8)
+    sc.read_status(0x07, errors=11)
 
     # ERROR and NOEST are cleared by writing 1; ERRCNT stays
     sc.write(STATUS, 0x01)
-    sc.read_status(0x06, errors=8)
+    sc.read_status(0x06, errors=11)
     sc.write(STATUS, 0x02)
-    sc.read_status(0x04, errors=8)
+    sc.read_status(0x04, errors=11)

@@ -1,4 +1,5 @@
-"""SHIFT written during symbols, with positive, negative and extreme values."""
+"""SHIFT written during symbols, with positive, negative and extreme values, and a strong
+channel that saturates the estimates of both transmitters in the inverse rotation."""
 
 from scenario import SHIFT, Medium
 
@@ -8,7 +9,7 @@ OPTIONS = dict(channel=3)
 
 def build(sc):
     sc.medium = Medium(sc.rng, paths=3, centre=3.0, spread=1.0, doppler=0.002)
-    sc.load_sets([6])
+    sc.load_sets([6, 7])
     sc.configure(enable=1, shift=6)
     sc.settle()
 
@@ -22,6 +23,19 @@ def build(sc):
         sc.write(SHIFT, value & 0xFFFF, at=start + 300)
         sc.read(SHIFT, expect=value & 0xFFFF, at=start + 300)
         sc.symbol('1K', pp=4)
+        sc.others(1)
+
+    # The first transmitter is strong at the low carriers and the second at the
+    # high ones. A shift of 3200 (128 modulo 1024) keeps the phasor at 1 on the
+    # pilot-bearing carriers of PP6 and turns it by 45 degrees per carrier, so the
+    # inverse rotation saturates every part of both estimates both ways.
+    sc.medium = Medium.echoes(delays=([0.0, 0.6], [0.0, 0.6]), gains=([1.05, 1.05], [1.05, -1.05]))
+    sc.amplitude = 2000.0
+    sc.write(SHIFT, 3200)
+    sc.read(SHIFT, expect=3200)
+    sc.settle()
+    for _ in range(4):
+        sc.symbol('1K', pp=6)
         sc.others(1)
 
     sc.idle(600)
