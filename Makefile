@@ -1,0 +1,43 @@
+# Haarlem-CE: vectors, bench, layout flow and sign-off
+SHELL := /bin/bash
+BUILD := build
+PYTHON ?= python3
+STAMP := scripts/content_stamp
+
+RTL_FILES := $(shell cat tb/rtl.f)
+BENCH_FILES := tb/haarlem_ce_tb.sv
+MODEL_FILES := $(wildcard tb/models/*.sv)
+MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem_ce.sv
+BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back
+
+.PHONY: all vectors model-test bench sim signoff-ci ci clean
+
+all: bench
+
+include tools/sim.mk
+include tools/flow.mk
+include tools/dft.mk
+include flow/flow.mk
+
+# Vectors from the reference model
+vectors:
+	@if $(STAMP) check $(BUILD)/vectors/.stamp $(MODEL_SOURCES); then echo "vectors up to date"; \
+	else $(PYTHON) model/vectors.py --out $(BUILD)/vectors && $(STAMP) write $(BUILD)/vectors/.stamp $(MODEL_SOURCES); fi
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+bench: $(addprefix bench-,$(BENCH_TESTS))
+
+sim: $(addprefix sim-,$(BENCH_TESTS))
+
+# Sign-off groups that need only the sources
+signoff-ci: vectors
+	signoff run signoff/haarlem_ce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# Every CI step, with a closing count
+ci:
+	scripts/run_ci.sh
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/vectors

@@ -1,0 +1,40 @@
+#!/bin/bash
+# Runs the CI steps in order, keeps going after a failure, and ends with a count.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|bench |check )' "build/ci/$name.log" | head -n 40
+}
+
+step model make model-test
+step vectors make vectors
+step signoff make signoff-ci
+step flow make placed
+step equivalence make equiv equiv-placed
+step early make early
+step floorplan make check-floorplan check-floorplan-cases
+step scan-shift make scan-shift scan-shift-cases
+step reset-check make x-check x-check-cases
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
