@@ -8,3 +8,7 @@ read_def $out_dir/haarlem_ce_placed.def
 
 save_image -width 1600 -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
   -display_option {"Misc/Instances/Names" false} $out_dir/reports/layout.png
+
+# Small copy for the README
+save_image -width 1000 -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
+  -display_option {"Misc/Instances/Names" false} $out_dir/reports/layout_small.jpg
