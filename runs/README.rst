@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at the
+SS corner with scan, clock gates, 5% OCV and the uncertainties in, from the
+flow's own report after placement (ideal clocks, estimated wires). Area is the
+placed standard-cell area without taps and macros. The record of each run is
+in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um^2)
+   * - ``synthesis_taps.rst`` (TAPS 8)
+     - ``0e425a9``
+     - synthesis
+     - 50,405
+     - -17 (estimate)
+     -
+     -
+     -
+     -
+     - 8,527
+   * - ``synthesis_taps.rst`` (TAPS 9)
+     - ``0e425a9`` with TAPS 9
+     - synthesis
+     - 52,275
+     - -17 (estimate)
+     -
+     -
+     -
+     -
+     - 8,731
+   * - ``placement_first.rst``
+     - ``b89430c``
+     - detailed placement
+     - 55,465
+     - +68.8
+     - 0
+     - -3.1 (ideal clocks, shift input)
+     - 0 (trial global route)
+     -
+     - 10,648
