@@ -205,6 +205,11 @@ every carrier of the symbol. Bursts of other channels and idle cycles may
 come between two symbols of a channel, and two symbols of one channel may
 also follow each other with no gap.
 
+Where the 64 bits are handled as one word (the model's vectors, a bus
+monitor), they are packed from bit 0 upward as ``i`` (11:0), ``q`` (23:12),
+``index`` (38:24), ``channel`` (41:39), ``valid`` (42), ``sos`` (43),
+``eos`` (44) and ``header`` (63:45).
+
 The header fields:
 
 .. list-table::
