@@ -336,6 +336,37 @@ def test_shift_case_saturates_both_transmitters():
         assert (lines[key] == 2047).any() and (lines[key] == -2048).any()
 
 
+def test_shift_case_saturates_the_rotation_before_the_filter(monkeypatch):
+    taps = vectors.rtl_taps()
+    _, bus, ops, lines, _ = vectors.build('shift', taps)
+    original = model.estimate
+    rotations = []
+
+    # The first two products of each symbol are its rotations before the filter.
+    # Their lower limit moves to -2046 here, and that must show in the estimates.
+    def rotate(a, b, c, s):
+        out = cmul(a, b, c, s)
+        if len(rotations[-1]) == 2:
+            return out
+        unlimited = rnd(a * c - b * s, 11), rnd(a * s + b * c, 11)
+        rotations[-1].append(unlimited)
+        return tuple(np.where(value < -2048, -2046, part) for value, part in zip(unlimited, out))
+
+    def estimate(*args):
+        rotations.append([])
+        return original(*args)
+
+    monkeypatch.setattr(model, 'cmul', rotate)
+    monkeypatch.setattr(model, 'estimate', estimate)
+    wrong = HaarlemCE(taps).run(bus, ops)
+    for transmitter in range(2):
+        for part in range(2):
+            values = np.concatenate([symbol[transmitter][part] for symbol in rotations if symbol])
+            assert (values > 2047).any() and (values < -2048).any()
+    for key in ('h1i', 'h1q', 'h2i', 'h2q'):
+        assert (wrong[key] != lines[key]).any()
+
+
 def test_errors_case_stops_before_the_second_pilot_bearing_carrier():
     ce = vectors.build('errors', vectors.rtl_taps())[4]
     early = [s for s in ce.symbols if s.ok and s.error is not None and 0 < s.error <= s.header.dx]

@@ -1,5 +1,8 @@
-"""SHIFT written during symbols, with positive, negative and extreme values, and a strong
-channel that saturates the estimates of both transmitters in the inverse rotation."""
+"""SHIFT written during symbols, with positive, negative and extreme values, and strong
+channels that saturate both transmitters in the rotation before the filter and in the
+inverse rotation."""
+
+import numpy as np
 
 from scenario import SHIFT, Medium
 
@@ -9,7 +12,7 @@ OPTIONS = dict(channel=3)
 
 def build(sc):
     sc.medium = Medium(sc.rng, paths=3, centre=3.0, spread=1.0, doppler=0.002)
-    sc.load_sets([6, 7])
+    sc.load_sets([6, 7, 1])
     sc.configure(enable=1, shift=6)
     sc.settle()
 
@@ -36,6 +39,23 @@ def build(sc):
     sc.settle()
     for _ in range(4):
         sc.symbol('1K', pp=6)
+        sc.others(1)
+
+    # Both transmitters lie on the 45-degree diagonal, each strong where the other
+    # is weak, so the pilots of PP2 stay within the input range. A shift of 192 turns
+    # pilot-bearing carrier q by q * 45 degrees, and the odd ones drive the rotation
+    # before the filter into both limits of each part, the first transmitter from
+    # positive values and the second from negative ones. The full-band set passes the
+    # rotated values through at phase 0.
+    diagonal = 0.7 * np.exp(1j * np.pi / 4)
+    sc.medium = Medium.echoes(
+        delays=([-0.6, 0.0, 0.6], [-0.6, 0.0, 0.6]),
+        gains=([diagonal / 2, diagonal, diagonal / 2], [diagonal / 2, -diagonal, diagonal / 2]))
+    sc.write(SHIFT, 192)
+    sc.read(SHIFT, expect=192)
+    sc.settle()
+    for _ in range(4):
+        sc.symbol('1K', pp=2)
         sc.others(1)
 
     sc.idle(600)
