@@ -18,6 +18,8 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/dft.mk
 include flow/flow.mk
+include tools/views.mk
+include flow/views.mk
 
 # Vectors from the reference model
 vectors:

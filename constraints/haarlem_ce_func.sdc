@@ -24,11 +24,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Drivers
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n presetn}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports cbus_in_*]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode scan_in*}]
+# The timing views leave them out (haarlem_ce_views.sdc sets without_port_drivers), since a
+# timing model would count the driver into every arc.
+if {![info exists ::without_port_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n presetn}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports cbus_in_*]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode scan_in*}]
+}
 
 # Loads
 set_load 3 [get_ports cbus_out_*]
