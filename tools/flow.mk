@@ -79,3 +79,11 @@ define run_equivalence_placed
 	cd $$(readlink -f $(EQUIV_PLACED_DIR)) && { $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 || \
 	  { mv equivalence.log failed.log; tail -n 5 failed.log; exit 1; }; }
 endef
+
+# Layout stages after placement, which time both modes: $(1) stage script name, $(2) log
+run_mode_stage = RESULTS_DIR=$(FLOW_BUILD) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+  $(LAYOUT_TOOL) -no_splash -exit flow/$(1).tcl > $(2) 2>&1
+
+# Clock tree report: $(1) database, $(2) report, $(3) SPEF or nothing for placement estimates
+run_clock_report = DATABASE=$(1) REPORT=$(2) SDC=$(SDC_FUNC) $(if $(3),SPEF=$(3)) \
+  $(LAYOUT_TOOL) -no_splash -exit scripts/clock_report.tcl > $(basename $(2)).log 2>&1
