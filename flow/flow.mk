@@ -115,3 +115,66 @@ early: $(PLACED_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Clock tree, routing, fill, final views and GDS
+SDC_SHIFT ?= constraints/haarlem_ce_shift.sdc
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/haarlem_ce.def
+FINAL_GDS = $(FINAL_DIR)/haarlem_ce.gds
+MODE_SETTINGS = $(LAYOUT_SETTINGS) $(SDC_SHIFT)
+
+.PHONY: cts route fill final gds layout
+cts: $(FLOW_BUILD)/cts.odb $(REPORT_DIR)/clock_cts.txt
+route: $(FLOW_BUILD)/route.odb
+fill: $(FLOW_BUILD)/fill.odb
+final: $(FINAL_DEF) $(REPORT_DIR)/clock_final.txt
+gds: $(FINAL_GDS)
+layout: cts final gds
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp FORCE
+	@$(call update_stamp,$@,$< flow/cts.tcl $(MODE_SETTINGS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/place.odb
+	rm -f $@
+	$(call run_mode_stage,cts,$(LOG_DIR)/cts.log)
+	cat $(REPORT_DIR)/cts_timing.txt
+
+$(REPORT_DIR)/clock_cts.txt: $(FLOW_BUILD)/cts.odb scripts/clock_report.tcl
+	$(call run_clock_report,$<,$@)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp FORCE
+	@$(call update_stamp,$@,$< flow/route.tcl $(MODE_SETTINGS))
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/cts.odb
+	rm -f $@
+	$(call run_mode_stage,route,$(LOG_DIR)/route.log)
+	cat $(REPORT_DIR)/route_summary.txt
+
+$(FLOW_BUILD)/fill.stamp: $(FLOW_BUILD)/route.stamp FORCE
+	@$(call update_stamp,$@,$< flow/fill.tcl $(MODE_SETTINGS))
+
+$(FLOW_BUILD)/fill.odb: $(FLOW_BUILD)/fill.stamp $(FLOW_BUILD)/route.odb
+	rm -f $@
+	$(call run_mode_stage,fill,$(LOG_DIR)/fill.log)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/fill.stamp FORCE
+	@$(call update_stamp,$@,$< flow/final.tcl $(MODE_SETTINGS))
+
+$(FINAL_DEF) &: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/fill.odb
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	$(call run_mode_stage,final,$(LOG_DIR)/final.log)
+	cat $(REPORT_DIR)/final_timing.txt
+
+$(REPORT_DIR)/clock_final.txt: $(FINAL_DEF) scripts/clock_report.tcl
+	$(call run_clock_report,$(FINAL_DIR)/haarlem_ce.odb,$@,$(FINAL_DIR)/haarlem_ce.spef)
+
+# GDS: the final DEF streamed with the kit's cell layouts
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp FORCE
+	@$(call update_stamp,$@,$< scripts/merge_gds.py)
+
+$(FINAL_GDS): $(FLOW_BUILD)/gds.stamp $(FINAL_DEF)
+	rm -f $@
+	$(PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --out $@ > $(LOG_DIR)/gds.log 2>&1
+	tail -n 3 $(LOG_DIR)/gds.log

@@ -103,3 +103,66 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+
+# Clock tree
+# The fast corner's views; the SRAMs have one typical view, which both corners use.
+set fast_liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend fast_liberty_files \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+}
+lappend fast_liberty_files $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+  $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x128.lib
+
+# Trunks run on M5 and M6 at twice the width and spacing, and are estimated as M5, whose
+# resistance is under half of the platform's clock wire value. Leaf nets keep the signal layers.
+set tree_layers M5-M6
+set tree_estimate_layer M5
+set tree_rule_layers M5:M6
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_root_buffer BUFx12f_ASAP7_75t_SL
+set tree_max_skew 60
+set tree_insertion_limit 350
+set tree_skew_limit 80
+
+# SRAM clock pins lead the register leaves, so that their inputs, driven about 29 ps after
+# a register's clock, meet the macro's 50 ps of hold at the fast corner (review finding R9).
+set sram_clock_lead 40
+set sram_clock_tolerance 8
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+# um of wire from tree point to pin that weighs as much as 1 ps of miss
+set sram_clock_reach 20.0
+
+# Repair after the tree: hold in ps, and shares of the slew and load limits kept in hand for
+# the routes to come, which the enable nets of the clock gates need
+set hold_margin 10
+set repair_slew_margin 20
+set repair_cap_margin 20
+
+# Routing
+# Eight threads at a fixed count keep the detailed route repeatable.
+set route_threads 8
+# At 0.15 and above, global routing overflowed in the pin channels between the grid SRAMs,
+# where the upper SRAMs' read buses pass the lower ones' write data pins.
+set route_layer_adjustments {M2-M7 0.12}
+set route_seed 0
+set antenna_margin 10
+# Hold margins in ps, on global routes and on the extracted wires
+set route_hold_margin 10
+set extracted_hold_margin 5
+
+# Fill
+# Decaps take the gaps they fit, largest first, and plain fillers the rest of every row. The
+# filler placer matches the threshold implant of the neighbours, so each flavour in use has
+# its own fillers.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells {TAPCELL_ASAP7_75t_* DECAP* FILLER*}

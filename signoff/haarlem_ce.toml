@@ -49,3 +49,37 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# APB byte addresses are word-aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so byte-address bits 1:0 are ignored as the interface states"
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.stage"]
+reason = "presetn enters the pclk domain through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.stage", "u_registers.u_pclk_side.u_clk_reset_sync.meta"]
+reason = "rst_n enters the clk domain through its reset synchronizer, and the pclk side through a two-flop synchronizer that tells it the clk domain is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_pclk_side.request", "u_registers.u_clk_side.acknowledge", "u_registers.u_clk_side.reload"]
+reason = "request and acknowledge of the four-phase handshake, and the reload request after rst_n, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_pclk_side.request_command", "u_registers.u_pclk_side.request_data", "u_registers.u_pclk_side.coef_data"]
+reason = "the pclk side holds command, data and coefficient word while the request is up, and the clk side takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_clk_side.answer_word", "u_registers.u_clk_side.answer_coef", "u_registers.u_clk_side.answer_error"]
+reason = "the clk side holds its answer while the acknowledge is up, and the pclk side takes it only after the synchronized acknowledge"
