@@ -10,7 +10,7 @@ MODEL_FILES := $(wildcard tb/models/*.sv)
 MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem_ce.sv
 BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back
 
-.PHONY: all vectors model-test bench sim signoff-ci ci clean
+.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean
 
 all: bench
 
@@ -36,6 +36,10 @@ sim: $(addprefix sim-,$(BENCH_TESTS))
 # Sign-off groups that need only the sources
 signoff-ci: vectors
 	signoff run signoff/haarlem_ce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# The whole sign-off from this checkout, with the project's own checks
+signoff: vectors
+	scripts/run_signoff.sh
 
 # Every CI step, with a closing count
 ci:

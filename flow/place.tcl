@@ -42,6 +42,14 @@ global_placement -timing_driven -density $place_density
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Port buffers
+# Every input that reaches logic gets a buffer at its pin. buffer_ports leaves out the enables
+# that the constraints hold by case analysis, so those get theirs by name.
+buffer_ports -inputs
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design

@@ -3,6 +3,7 @@
 # Every stage
 # A fixed thread count keeps runs repeatable to the byte.
 set threads 4
+set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # Platform and libraries
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -77,7 +78,9 @@ foreach offset [list 0 [expr {$grid_sram_width + $pin_channel}] \
 }
 # SRAM pins sit on the M4 track grid when the macro's y is a multiple of 0.048
 set grid_top_y [snap [expr {floor(($die_height - $core_margin - $grid_top_gap - $sram_height) / 0.048) * 0.048}] 0.048]
-set grid_bottom_y [snap [expr {$grid_top_y - $sram_height}] 0.048]
+# The rows stand 0.096 apart: abutted, each upper SRAM's rd_out[0] pin lies 0.048 from the
+# lower SRAM's obstruction on M4, where the rules want 0.072.
+set grid_bottom_y [snap [expr {$grid_top_y - $sram_height - 0.096}] 0.048]
 
 # Coefficient SRAM under the notch, mirrored so that its pins face the estimate port
 set coef_sram_x [snap [expr {$notch_x + 0.27}] 0.054]

@@ -1,0 +1,43 @@
+#!/bin/bash
+# The whole sign-off from this checkout: layout and views, the sign-off command, then the
+# project's own checks of the targets that it does not measure. Keeps going after a failure.
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff
+final=build/haarlem_ce/final
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/signoff/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|all passed|[0-9]+ failed)' \
+    "build/signoff/$name.log" | head -n 60
+}
+
+step layout make layout views
+step signoff signoff run signoff/haarlem_ce.toml --out build/signoff/full
+step scan-shift make scan-shift SCAN_NETLIST=$final/haarlem_ce.v
+step reset-check make x-check
+step clock-trees grep -qx 'clock trees: pass' build/haarlem_ce/reports/clock_final.txt
+step floorplan python3 scripts/check_floorplan.py $final/haarlem_ce.def --settings flow/settings.tcl \
+  --chains build/haarlem_ce/scan_chains.tsv
+step views make check-views
+step slvt-share python3 scripts/slvt_share.py $final/haarlem_ce.v
+step routed-timing cat $final/haarlem_ce_timing.txt
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
