@@ -89,7 +89,9 @@ named here is a run of the top-level testbench (``+test=NAME``).
      - At FF a register drives an SRAM input about 29 ps after its clock,
        against 50 ps of hold plus 8 ps of uncertainty, on 2,266 SRAM inputs.
      - The SRAM clock pins are fed about 40 ps ahead of the register leaves.
-     - routed sign-off at FF and the insertion and skew report (not run yet)
+     - the clock report of the routed block (SRAM clocks 29 to 48 ps ahead of
+       the register mean) and the routed sign-off's hold at FF
+       (``runs/layout_first.rst``)
    * - R10
      - medium
      - The plan sized the cells at 0.23 um^2 each, while ASAP7 averages about
@@ -97,5 +99,6 @@ named here is a run of the top-level testbench (``+test=NAME``).
        hold repair and the tree are in.
      - 52,000 is the synthesized count that sets TAPS, and the outline is
        fixed at RTL freeze from the first routed layout's cell area.
-     - first synthesis (``runs/``) and the utilization check on the first
-       routed layout (not run yet)
+     - first synthesis (``runs/synthesis_taps.rst``) and the utilization
+       check on the first routed layout (``runs/layout_first.rst``), which
+       reads 56.0% and sets the outline for 54% at W = 246 um

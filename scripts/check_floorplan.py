@@ -107,7 +107,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", help="scan chain record of the flow (scan_chains.tsv)")
     parser.add_argument("--utilization", type=float, default=54.0, help="target over the notched core, percent")
-    parser.add_argument("--tolerance", type=float, default=4.0, help="allowed distance from the target, percent")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target, percent")
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
     args = parser.parse_args()
     wanted = set(args.only.split(","))
@@ -249,8 +249,10 @@ def main():
     if "utilization" in wanted:
         margin = settings["core_margin"]
         core = (width - 2 * margin) * (height - 2 * margin) - settings["notch_width"] * settings["notch_height"]
-        area = sum(sizes.get(c[1], (0, 0))[0] * sizes.get(c[1], (0, 0))[1] for c in components)
-        unknown = sorted({c[1] for c in components if c[1] not in sizes})
+        # Filler and decap cells fill what is left after routing, so they are not utilization
+        counted = [c for c in components if not c[1].startswith(("FILLER", "DECAP"))]
+        area = sum(sizes.get(c[1], (0, 0))[0] * sizes.get(c[1], (0, 0))[1] for c in counted)
+        unknown = sorted({c[1] for c in counted if c[1] not in sizes})
         percent = 100 * area / core
         report.result("utilization", abs(percent - args.utilization) <= args.tolerance and not unknown,
                       f"{percent:.1f}% of the notched core of {core:.0f} um2 (target {args.utilization:g} "
