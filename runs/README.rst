@@ -50,3 +50,23 @@ in the file named in the first column.
      - 0 (trial global route)
      -
      - 10,648
+   * - ``layout_first.rst``
+     - ``b89430c``
+     - GDS and whole sign-off
+     - 63,035
+     - +54 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0
+     - 4 router violations
+     -
+   * - ``signoff_second.rst``
+     - ``8083ba5``
+     - GDS and whole sign-off
+     - 63,541
+     - +48.5 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 11,386

@@ -39,9 +39,10 @@ def main():
         start, end = scan_input(text, members[501])
         text = text[:start] + upstream + text[end:]
     else:
-        text = text.replace(".SI(scan_in[4])", ".SI(scan_in_swap)")
-        text = text.replace(".SI(scan_in[5])", ".SI(scan_in[4])")
-        text = text.replace(".SI(scan_in_swap)", ".SI(scan_in[5])")
+        # The ports may reach the chains directly or through input buffers
+        text = text.replace("(scan_in[4])", "(scan_in_swap)")
+        text = text.replace("(scan_in[5])", "(scan_in[4])")
+        text = text.replace("(scan_in_swap)", "(scan_in[5])")
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
