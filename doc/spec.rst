@@ -379,8 +379,11 @@ about 0.12 um^2 each take 6,300 um^2, and scan, the clock tree, hold and
 timing repair add about 15%, so the placed cells come to about 7,300 um^2.
 At 54% utilization over the notched core that needs
 (23,750 + 7,300) / 0.54 = 57,500 um^2, which gives W = 230 um, H = 276 um and
-a notch of 57.5 by 92 um. The outline is fixed at RTL freeze from the cell
-area of the first routed layout.
+a notch of 57.5 by 92 um. The RTL came out with about 16,700 flip-flops,
+which the 0.12 um^2 average did not foresee, and the placed cells took
+10,650 um^2, so the flow builds W = 241.9 um (54.8% after placement). The
+routed block reads 56.0%, which sets the outline at RTL freeze to W = 246.4
+um (``runs/signoff_second.rst``).
 
 - The eight grid SRAMs stand in four columns of two in the north-west, west
   of the notch (172 um wide there). The two columns of a transmitter face each

@@ -61,3 +61,15 @@ gives ``clk`` 310.1 ps insertion and 32.4 ps skew with the SRAM clocks 29 to
 every corner on 1,886 arcs, the pin order matches the interface, SLVT cells
 are 1.9%, and utilization over the notched core is 56.0%, which fails the
 54% target by more than a point.
+
+Outline at RTL freeze
+---------------------
+
+RTL freeze is declared at commit ``e213646``. This routed layout of that RTL
+holds 35,400 um^2 of cells, taps and SRAMs (fill and decaps left out), 56.0%
+of the notched core of 63,226 um^2 at W = 241.9 um. At 54% that area needs a
+notched core of 65,570 um^2, and since the core scales with W^2, W = 241.9 x
+(65,570 / 63,226)^(1/2) = 246.4 um, with H = 1.2 W and the notch following
+from W as before. The first routed layout (``layout_first.rst``) was not kept,
+so the figure comes from this one, whose cells differ from it only by the 79
+port buffers.
