@@ -70,3 +70,13 @@ in the file named in the first column.
      - 0
      - 0
      - 11,386
+   * - ``electrical_trial.rst``
+     - ``8083ba5`` with a trial change
+     - GDS, electrical only
+     -
+     - +53.3 (flow, SS)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0
+     -
