@@ -72,7 +72,11 @@
    "+test=errors",
    "+test=frame",
    "+test=shift",
-   "+test=back_to_back"
+   "+test=back_to_back",
+   "+test=frame_length",
+   "+test=warm_up",
+   "+test=error_window",
+   "+test=coef_stop"
   ]
  },
  "spec": "doc/spec.rst",

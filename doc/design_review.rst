@@ -102,3 +102,78 @@ named here is a run of the top-level testbench (``+test=NAME``).
      - first synthesis (``runs/synthesis_taps.rst``) and the utilization
        check on the first routed layout (``runs/layout_first.rst``), which
        reads 56.0% and sets the outline for 54% at W = 246 um
+
+Second review
+-------------
+
+A second read of the plan, after the first sign-off, worked six more cases
+through it. Each held against the plan. Three were already handled by the
+specification as built, and a directed run now shows each of them. The other
+three changed the specification, the model and the RTL. ``test_model``
+names a check in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11
+     - high
+     - 8K PP1 with frames of 61 symbols: after l = 60 the next frame restarts
+       the phase, so a plan that treats every phase jump as invalidating the
+       grid gives the P2 symbols zero estimates in every frame.
+     - Already handled: a jump is judged only when no frame start was seen
+       since the previous data symbol, and P2 symbols read the grid. The old
+       design passed the new run unchanged.
+     - ``frame_length``; ``test_model`` P2 symbols after a short frame
+   * - R12
+     - high
+     - PP1 with H1 = 1000 and H2 = 200: the first estimate after an
+       invalidation pairs with an empty neighbour and stores (600, 600) as
+       valid, and three symbols later the line through it gives (1300, -100)
+       with no flag, for up to 2 Dy - 1 symbols.
+     - Fixed: such an estimate is stored as provisional (one spare bit per
+       carrier in the grid word), serves only to rebuild its carrier's pilot
+       as a partner, counts as no estimate otherwise, and never becomes E_old.
+     - ``warm_up``; ``test_model`` warm-up checks, which fail on the old model
+   * - R13
+     - medium
+     - Dx = 24 with valid missing at carrier 4,800: the 96 carriers before it
+       are still in the filter, and their windows need pilots that never
+       come, yet they left without the error flag.
+     - Fixed: every estimate whose window needs a value beyond the last
+       pilot-bearing carrier before the error is zero with ``est_error``,
+       decided by index, so the model and the RTL agree.
+     - ``error_window``, ``errors``; ``test_model`` error cuts windows
+   * - R14
+     - medium
+     - A missing valid cycle, or a symbol stopped without its end strobe,
+       closes a gate that only an end-of-symbol drain count keeps open, and
+       ``presetn`` with no APB traffic leaves a gated register bank at its old
+       values.
+     - Already handled: every carrier reloads the filter's drain count, and
+       each gate is open during its domain's reset.
+     - ``error_window`` (a symbol cut without its end strobe, then 500 idle
+       cycles), ``errors``, ``reset_apb``
+   * - R15
+     - medium
+     - ENABLE cleared just before a symbol that follows without a gap: a
+       coefficient command arrives while the previous symbol is still being
+       filtered. With the FFT stopped first, no start of symbol comes and the
+       channel never reads as disabled.
+     - Already handled: commands need RUNNING and BUSY both 0, BUSY covers the
+       filter until the last estimate has left, and RUNNING follows the
+       ``clk`` copy of ENABLE at once.
+     - ``coef_stop``, ``coef_apb``
+   * - R16
+     - medium
+     - 32K PP8 with a frame of 51 symbols: one phase extrapolates at count 67
+       from estimates at 49 and 52 as 6 E_52 - 5 E_49, which raises noise by
+       18 dB.
+     - Fixed: the weight is capped at 1 (it was capped at 2), which no
+       regular spacing reaches.
+     - ``frame_length``; ``test_model`` extrapolation reach

@@ -123,7 +123,8 @@ All ports are sampled or driven on the rising edge of their clock.
      - 1
      - clk
      - east
-     - the symbol had an error at or before this carrier, and the values are zero
+     - the symbol had an error at or before this carrier, or one that cut off
+       this carrier's filter window, and the values are zero
    * - ``est_index``
      - out
      - 15
@@ -288,9 +289,12 @@ first error of a symbol is the first of these:
 
 Every carrier of ours that arrives in an accepted symbol gets an estimate
 pair, exactly ``LATENCY`` cycles later. Carriers before the first error get
-normal estimates. The carrier in error and every later carrier of ours, up to
-and including the one with ``cbus_in_eos``, get zero values with
-``est_error`` set. ``est_sos`` and ``est_eos`` copy the carrier's strobes, so
+normal estimates, except those whose filter window needs a pilot-bearing
+carrier that the error cut off (the rule is in the specification, under
+Frequency interpolation). Those carriers, the carrier in error and every later
+carrier of ours, up to and including the one with ``cbus_in_eos``, get zero
+values with ``est_error`` set. For example, at Dx = 24 and TAPS = 9 a gap at
+carrier 4,800 flags carriers 4,704 to 4,799 as well. ``est_sos`` and ``est_eos`` copy the carrier's strobes, so
 the end strobe always leaves when it arrived. After a gap the symbol stays
 open until a carrier of ours with ``cbus_in_eos`` or ``cbus_in_sos``
 arrives. Normal estimates resume at the next accepted symbol. Each symbol
@@ -410,8 +414,10 @@ the ``clk`` domain in reset, such a transfer ends in its access cycle with
 ``CTRL`` and ``SHIFT`` are held in the ``pclk`` domain and copied to the
 ``clk`` side. A write updates the ``pclk`` register and sends both registers
 to the ``clk`` side before it completes. A read returns the ``pclk``
-register at once. The ``clk`` side takes the new values at its next start of
-symbol, so a write during a symbol never changes that symbol's results.
+register at once. The ``clk`` copy changes as soon as the write arrives, so
+``STATUS.RUNNING`` follows ENABLE even when no symbol comes, but the datapath
+takes the copy only at a start of symbol, so a write during a symbol never
+changes that symbol's results.
 
 ``STATUS`` and ``ERRCNT`` live in the ``clk`` domain, and every access to them
 goes through the handshake. A read returns a snapshot taken while the
@@ -463,6 +469,9 @@ Where requests meet
        accepted
    * - ``COEF_CMD`` while RUNNING or BUSY
      - ``apb_pslverr``, no effect, ``COEF_ADDR`` unchanged
+   * - ENABLE cleared between symbols, with no further start of symbol
+     - RUNNING is 0 once the write completes, and BUSY falls when the last
+       estimate has left, so ``COEF_CMD`` is then accepted
    * - a write of 1 to ERROR or NOEST in the cycle that sets it
      - the bit stays set
    * - a symbol error while ``ERRCNT`` is 65,535

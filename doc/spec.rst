@@ -161,7 +161,8 @@ invalid or whose first index is not 0, but such a symbol makes no fresh
 decision and moves no table row. It keeps, for each of the 16 possible phases, the counts
 T_new and T_old of the two newest data symbols of that phase. The grid holds,
 for every pilot-bearing carrier and each transmitter, the newest and the
-older estimate, E_new and E_old, each with a valid bit.
+older estimate, E_new and E_old, each with a valid bit. E_new also has a
+provisional bit, explained under MISO separation.
 
 A flag INV marks the grid as stale. It is set by a ``rst_n`` reset, by a
 carrier of ours with a start of symbol that is not accepted, by the ``clk``
@@ -182,7 +183,8 @@ T_old = T_new, T_new = c. A P2 or frame closing symbol changes none of these.
 
 During a data symbol every grid word that holds carriers up to P_last is read
 once and written back once. For a pilot carrier, E_old takes E_new (with its
-valid bit) and E_new takes the new estimate, valid. On a fresh symbol E_old is
+valid bit, but invalid when E_new was provisional) and E_new takes the new
+estimate, valid, with its provisional bit. On a fresh symbol E_old is
 written invalid instead, and every other carrier of the word is written with
 both entries invalid. Words past the first error of the symbol are neither
 read nor written. A P2 or frame closing symbol reads the grid and writes
@@ -193,20 +195,30 @@ Time interpolation
 
 For pilot-bearing carrier q of a symbol with count c, the time interpolator
 gives one value per transmitter, TI(q). On a data symbol, a pilot carrier's
-value is the separator's new estimate. Every other carrier is extrapolated
-from its stored entries (all invalid on a fresh symbol), with the table row of
-its phase:
+value is the separator's new estimate, or 0 when that estimate is
+provisional. Every other carrier is extrapolated from its stored entries (all
+invalid on a fresh symbol), with the table row of its phase. A provisional
+E_new counts as invalid here:
 
 - a1 = (c - T_new) mod 256 and d = (T_new - T_old) mod 256;
 - if both entries are valid, 1 <= d <= 31 and a1 <= 31:
-  W = min(a1 * R(d), 8191) with R(d) = floor((4096 + floor(d / 2)) / d),
+  W = min(a1 * R(d), 4096) with R(d) = floor((4096 + floor(d / 2)) / d),
   and TI = sat(E_new + rnd((E_new - E_old) * W, 12));
 - else if E_new is valid, TI = E_new;
 - else TI = 0, and STATUS.NOEST is set.
 
-NOEST counts only carriers q that are not pilots of the symbol and arrived
-before its first error. The read of carrier 1 as the partner of a pilot at
-q = 0 does not count by itself.
+W is a1 / d in units of 2^-12, and the cap at 1 keeps the line from reaching
+further than the spacing of its two estimates. In a regular pattern a1 / d is
+at most (Dy - 1) / Dy, so the cap acts only where a frame boundary or P2
+symbols stretch the wait. An example is PP8 with a frame of 51 symbols, where
+one phase has estimates at counts 49 and 52 and next has pilots at 68. At
+count 67 the uncapped line would give 6 E_52 - 5 E_49, which raises
+independent noise by a factor of 7.8, while the capped one gives
+2 E_52 - E_49 (a factor of 2.2).
+
+NOEST counts carriers q that are not pilots of the symbol, and pilots whose
+new estimate is provisional, that arrived before its first error. The read of
+carrier 1 as the partner of a pilot at q = 0 does not count by itself.
 
 MISO separation
 ---------------
@@ -223,6 +235,22 @@ z' = h1' - s(q) h2', kept at full width, and
 - H2 = sat(rnd(s(q) (z - z'), 1)).
 
 In SISO, H1 = z and H2 = 0.
+
+After the grid is invalidated, the first pilots of each phase find no stored
+E_new at their neighbour, so z' is 0 and the pair (H1, H2) is wrong. Take
+PP1 with H1 = 1000 and H2 = 200 everywhere: carrier 4 receives 1200, its
+neighbour reads 0, and the separator gets (600, 600). The sum H1 + s(q) H2
+still equals the received pilot, so such an estimate is a good partner, but it
+must not be used as an estimate. It is therefore stored as *provisional*: the
+separator marks a new estimate provisional when E_new of its neighbour is
+invalid, and never in SISO. When a provisional E_new is read for a neighbour,
+(h1', h2') is E_new itself, without extrapolation, and the new estimate that
+it serves is not provisional. For every other use a provisional E_new counts
+as invalid (Time interpolation), and when its carrier is next a pilot it goes
+to E_old as invalid. In the example (symbols counted from 0 after the
+invalidation), carrier 4 is provisional after symbol 0, is estimated again at
+symbol 4 as (1000, 200) from a good neighbour and used from then on, and has
+two valid entries from symbol 8.
 
 Frequency interpolation
 -----------------------
@@ -262,6 +290,11 @@ sat(rnd(a S + b C, 11))).
 3. Inverse rotation: the estimate is cmul(F, (C, -S)) with (C, S) = P(phi(k)).
 
 Carriers from the first error on give zero estimates (``doc/interface.rst``).
+A carrier before the error whose window needs a value that the error cut off,
+that is min(p + floor(TAPS / 2), P_last) > Q_avail, also gives zero with the
+error flag, because its window would otherwise repeat v(Q_avail) as if the
+spectrum ended there. In a symbol without error Q_avail is P_last and the
+rule never acts, so the edge rule above serves only the real band edges.
 
 The filter keeps the rotated values of the symbols in flight in a queue of
 8 * floor(TAPS / 2) + 12 entries. Ordinary traffic, including symbols that
@@ -317,7 +350,7 @@ q = 5w to 5w + 4. Word w sits in SRAM 4t + (w mod 4) at address floor(w / 4),
 so 929 words per transmitter cover 4,645 carriers. Slot j = q mod 5 keeps
 E_new in bits 48j + 23 to 48j and E_old in bits 48j + 47 to 48j + 24, each
 with I in the upper 12 bits. Bits 240 + 2j and 241 + 2j are the valid bits of
-E_new and E_old. At Dx = 3 a word's five carriers pass in 15 cycles, so a
+E_new and E_old, and bit 250 + j is the provisional bit of E_new. At Dx = 3 a word's five carriers pass in 15 cycles, so a
 transmitter needs at most one read and one write in 15 cycles, and
 single-port memories suffice.
 
@@ -350,10 +383,16 @@ clock domain: 15 chains on ``clk`` and one on ``pclk``.
 
 Clock gates sit behind the ``clock_gate`` wrapper, whose test enable is
 ``test_mode`` or ``scan_en``. They gate the frequency interpolator's pipeline,
-the grid word registers and the APB register bank. A gate's enable is the
-unit's own activity or a drain counter loaded at the end of a symbol, so the
-last estimates and write-backs of a burst leave even when the next burst of
-this channel is a whole symbol period away (design review finding R3).
+the grid word registers and the APB register bank. The filter's gate is open
+while carriers of ours arrive and for a drain count after the last one, and
+every carrier reloads the count. The last estimates of a burst therefore
+leave at ``LATENCY`` even when the next burst of this channel is a whole
+symbol period away, a valid cycle is missing, or a symbol stops without its
+end strobe (design review finding R3). The grid word registers are clocked
+only in the cycles that load or store them, and the grid engine that decides
+those cycles runs on the free clock. Each gate is also open while the
+synchronized reset of its domain is asserted, so its registers return to
+their reset values even when no traffic comes.
 
 Each reset goes through ``reset_sync`` in its own domain and reaches the
 registers as a synchronous reset, because no ASAP7 scan flip-flop has an

@@ -122,7 +122,7 @@ def weight(a1, d):
     a1 = np.asarray(a1, dtype=np.int64)
     d = np.asarray(d, dtype=np.int64)
     r = (4096 + d // 2) // np.maximum(d, 1)
-    return np.minimum(a1 * r, 8191)
+    return np.minimum(a1 * r, 4096)
 
 
 def unpack_taps(word, taps):
@@ -210,6 +210,7 @@ class Grid:
         self.old = np.zeros(shape, dtype=np.int64)
         self.new_valid = np.zeros(MAX_BEARING, dtype=bool)
         self.old_valid = np.zeros(MAX_BEARING, dtype=bool)
+        self.new_provisional = np.zeros(MAX_BEARING, dtype=bool)
 
 
 class Symbol:
@@ -245,7 +246,7 @@ def estimate(symbol, grid, coefs, taps):
     good = symbol.error if symbol.error is not None else len(symbol.cycles)
     empty = np.zeros(good, dtype=np.int64)
     if not symbol.ok or good == 0:
-        return empty, empty, empty, empty, None
+        return empty, empty, empty, empty, None, np.zeros(good, dtype=bool)
 
     dx, dy = hdr.dx, hdr.dy
     q_avail = (good - 1) // dx
@@ -258,22 +259,26 @@ def estimate(symbol, grid, coefs, taps):
     if symbol.fresh:
         new_valid = np.zeros(n_read, dtype=bool)
         old_valid = np.zeros(n_read, dtype=bool)
+        provisional = np.zeros(n_read, dtype=bool)
     else:
         new_valid = grid.new_valid[:n_read].copy()
         old_valid = grid.old_valid[:n_read].copy()
+        provisional = grid.new_provisional[:n_read] & new_valid
     e_new = grid.new[:, :, :n_read]
     e_old = grid.old[:, :, :n_read]
 
-    # time interpolation
+    # time interpolation; a provisional E_new only rebuilds a partner pilot
     ph = (qs - hdr.ext_offset) % dy
     t_new = symbol.t_new[ph]
     t_old = symbol.t_old[ph]
     a1 = (symbol.count - t_new) % 256
     d = (t_new - t_old) % 256
-    both = new_valid & old_valid & (d >= 1) & (d <= 31) & (a1 <= 31)
+    usable = new_valid & ~provisional
+    both = usable & old_valid & (d >= 1) & (d <= 31) & (a1 <= 31)
     w = weight(a1, d)
     extrapolated = sat(e_new + rnd((e_new - e_old) * w, 12))
-    ti = np.where(both, extrapolated, np.where(new_valid, e_new, 0))
+    ti = np.where(both, extrapolated, np.where(usable, e_new, 0))
+    partner = np.where(provisional, e_new, ti)
 
     pilots = np.zeros(n_read, dtype=bool)
     if hdr.type == DATA:
@@ -287,19 +292,23 @@ def estimate(symbol, grid, coefs, taps):
     if hdr.miso:
         sign = np.where(pq % 2 == 0, 1, -1)
         nb = np.where(pq == 0, 1, pq - 1)
-        z_nb = ti[0][:, nb] - sign * ti[1][:, nb]
+        z_nb = partner[0][:, nb] - sign * partner[1][:, nb]
         h1 = sat(rnd(z + z_nb, 1))
         h2 = sat(rnd(sign * (z - z_nb), 1))
+        made_provisional = ~new_valid[nb]
     else:
         h1 = z
         h2 = np.zeros_like(z)
+        made_provisional = np.zeros(len(pq), dtype=bool)
 
-    noest = ~new_valid & ~pilots & (qs <= q_avail)
+    pilot_provisional = np.zeros(n_read, dtype=bool)
+    pilot_provisional[pq] = made_provisional
+    noest = ((~usable & ~pilots) | pilot_provisional) & (qs <= q_avail)
     noest_ordinal = int(np.argmax(noest)) * dx if noest.any() else None
 
     ti = ti.copy()
-    ti[0][:, pq] = h1
-    ti[1][:, pq] = h2
+    ti[0][:, pq] = np.where(made_provisional, 0, h1)
+    ti[1][:, pq] = np.where(made_provisional, 0, h2)
 
     # grid write-back
     if hdr.type == DATA:
@@ -308,12 +317,14 @@ def estimate(symbol, grid, coefs, taps):
             span = words * WORD_CARRIERS
             grid.new_valid[:span] = False
             grid.old_valid[:span] = False
+            grid.new_provisional[:span] = False
         else:
             grid.old[:, :, pq] = grid.new[:, :, pq]
-            grid.old_valid[pq] = grid.new_valid[pq]
+            grid.old_valid[pq] = grid.new_valid[pq] & ~grid.new_provisional[pq]
         grid.new[0][:, pq] = h1
         grid.new[1][:, pq] = h2
         grid.new_valid[pq] = True
+        grid.new_provisional[pq] = made_provisional
 
     # rotation
     n_q = q_avail + 1
@@ -341,7 +352,11 @@ def estimate(symbol, grid, coefs, taps):
     cos_k, sin_k = PHASOR_C[word], PHASOR_S[word]
     h1i, h1q = cmul(f[0][0], f[0][1], cos_k, -sin_k)
     h2i, h2q = cmul(f[1][0], f[1][1], cos_k, -sin_k)
-    return h1i, h1q, h2i, h2q, noest_ordinal
+
+    # a window that needs a value the error cut off gives zero with the error flag
+    short = np.minimum(p + taps // 2, hdr.p_last) > q_avail
+    h1i, h1q, h2i, h2q = (np.where(short, 0, h) for h in (h1i, h1q, h2i, h2q))
+    return h1i, h1q, h2i, h2q, noest_ordinal, short
 
 
 # APB operations and their timing bounds
@@ -536,7 +551,7 @@ class HaarlemCE:
             coefs = [unpack_taps(self.coef[w], self.taps) for w in words]
         else:
             coefs = None
-        h1i, h1q, h2i, h2q, noest = estimate(sym, self.grid, coefs, self.taps)
+        h1i, h1q, h2i, h2q, noest, short = estimate(sym, self.grid, coefs, self.taps)
         if noest is not None:
             self.event(sym.cycles[noest], 'noest')
         end = sym.last_cycle + self.latency
@@ -550,7 +565,7 @@ class HaarlemCE:
             cycle=np.asarray(sym.cycles, dtype=np.int64),
             sos=np.asarray(sym.sos, dtype=np.int64),
             eos=np.asarray(sym.eos, dtype=np.int64),
-            error=np.r_[np.zeros(good, dtype=np.int64), np.ones(n - good, dtype=np.int64)],
+            error=np.r_[short.astype(np.int64), np.ones(n - good, dtype=np.int64)],
             index=np.asarray(sym.index, dtype=np.int64),
             h1i=np.r_[h1i, zeros], h1q=np.r_[h1q, zeros],
             h2i=np.r_[h2i, zeros], h2q=np.r_[h2q, zeros]))

@@ -12,7 +12,7 @@ import haarlem_ce_model as model  # noqa: E402
 import vectors  # noqa: E402
 from haarlem_ce_model import (  # noqa: E402
     HaarlemCE, Header, cmul, cordic, latency_for, rnd, sat)
-from scenario import Medium, Scenario  # noqa: E402
+from scenario import Burst as model_burst, Medium, Scenario  # noqa: E402
 
 
 def cordic_error(phasors):
@@ -181,10 +181,11 @@ def test_gap_gives_zero_estimates_with_error():
     sc.put(burst)
     bus, ops = sc.finish()
     lines = HaarlemCE(8).run(bus, ops)
-    assert lines['error'][:400].sum() == 0
-    assert lines['error'][400:].all()
+    # at Dx = 6 the last whole window below the gap is that of carrier 6 * (66 - 4) + 5
+    assert lines['error'][:378].sum() == 0
+    assert lines['error'][378:].all()
     for key in ('h1i', 'h1q', 'h2i', 'h2q'):
-        assert not lines[key][400:].any()
+        assert not lines[key][378:].any()
 
 
 # A plain per-carrier reading of the arithmetic, to cross-check the vectorized one
@@ -212,6 +213,8 @@ def scalar_estimate(symbol, grid, coefs, taps):
     offset = (model.K_EXT[hdr.fft] // dx if hdr.ext else 0)
 
     ti = {}
+    has_value = {}
+    rebuilt = {}
     for q in range(max(q_avail, 1) + 1):
         ph = (q - offset) % dy
         t_new, t_old = int(symbol.t_new[ph]), int(symbol.t_old[ph])
@@ -219,18 +222,23 @@ def scalar_estimate(symbol, grid, coefs, taps):
         d = (t_new - t_old) % 256
         new_valid = bool(grid.new_valid[q]) and not symbol.fresh
         old_valid = bool(grid.old_valid[q]) and not symbol.fresh
+        provisional = new_valid and bool(grid.new_provisional[q])
         values = []
         for t in range(2):
             for part in range(2):
                 e_new, e_old = int(grid.new[t][part][q]), int(grid.old[t][part][q])
-                if new_valid and old_valid and 1 <= d <= 31 and a1 <= 31:
-                    w = min(a1 * ((4096 + d // 2) // d), 8191)
+                if provisional:
+                    values.append(0)
+                elif new_valid and old_valid and 1 <= d <= 31 and a1 <= 31:
+                    w = min(a1 * ((4096 + d // 2) // d), 4096)
                     values.append(scalar_sat(e_new + scalar_rnd((e_new - e_old) * w, 12)))
                 elif new_valid:
                     values.append(e_new)
                 else:
                     values.append(0)
         ti[q] = values
+        has_value[q] = new_valid
+        rebuilt[q] = [int(grid.new[t][part][q]) for t in range(2) for part in range(2)] if provisional else values
 
     if hdr.type == model.DATA:
         pilots = [q for q in range(q_avail + 1) if (q - offset) % dy == hdr.phase]
@@ -242,9 +250,12 @@ def scalar_estimate(symbol, grid, coefs, taps):
                  scalar_sat(-symbol.q[k]) if flip else symbol.q[k]]
             if hdr.miso:
                 s = 1 if q % 2 == 0 else -1
-                nb = ti[1 if q == 0 else q - 1]
+                neighbour = 1 if q == 0 else q - 1
+                nb = rebuilt[neighbour]
                 h1 = [scalar_sat(scalar_rnd(z[p] + nb[p] - s * nb[2 + p], 1)) for p in range(2)]
                 h2 = [scalar_sat(scalar_rnd(s * (z[p] - nb[p] + s * nb[2 + p]), 1)) for p in range(2)]
+                if not has_value[neighbour]:
+                    h1, h2 = [0, 0], [0, 0]
             else:
                 h1, h2 = z, [0, 0]
             separated[q] = h1 + h2
@@ -271,6 +282,8 @@ def scalar_estimate(symbol, grid, coefs, taps):
         c, s = phasor(k)
         e1 = scalar_cmul(f[0], f[1], c, -s)
         e2 = scalar_cmul(f[2], f[3], c, -s)
+        if min(p + taps // 2, hdr.p_last) > q_avail:
+            e1, e2 = (0, 0), (0, 0)
         for n, value in enumerate((*e1, *e2)):
             out[n].append(value)
     return out
@@ -296,7 +309,7 @@ def test_vectorized_matches_scalar_reading():
 
     def both(symbol, grid, coefs, taps):
         before = model.Grid()
-        for name in ('new', 'old', 'new_valid', 'old_valid'):
+        for name in ('new', 'old', 'new_valid', 'old_valid', 'new_provisional'):
             setattr(before, name, getattr(grid, name).copy())
         result = original(symbol, grid, coefs, taps)
         expected = scalar_estimate(symbol, before, coefs, taps)
@@ -371,3 +384,103 @@ def test_errors_case_stops_before_the_second_pilot_bearing_carrier():
     ce = vectors.build('errors', vectors.rtl_taps())[4]
     early = [s for s in ce.symbols if s.ok and s.error is not None and 0 < s.error <= s.header.dx]
     assert len(early) == 3
+
+
+# Warm-up, frame boundaries and errors
+
+def static_run(symbols, separate=None):
+    """A noise-free MISO channel with H1 = 1000 and H2 = 200 on every carrier."""
+    sc = Scenario('static', 11, 8, channel=2, amplitude=900.0, noise=0.0)
+    sc.medium = Medium.echoes([[0.0], [0.0]], [[1000 / 900], [200 / 900]])
+    sc.load_sets([4, 5])
+    sc.configure(enable=1, shift=0)
+    sc.settle()
+    symbols(sc)
+    bus, ops = sc.finish()
+    ce = HaarlemCE(8)
+    original = model.estimate
+    if separate is not None:
+        model.estimate = separate
+    try:
+        lines = ce.run(bus, ops)
+    finally:
+        model.estimate = original
+    return ce, lines
+
+
+def symbol_error(ce, lines, n):
+    """Largest distance from (1000, 200) over the inner carriers of symbol n."""
+    symbol = ce.symbols[n]
+    sel = (lines['cycle'] >= symbol.start) & (lines['cycle'] < symbol.start + len(symbol.cycles))
+    sel &= (lines['index'] >= 48) & (lines['index'] <= 800)
+    h1 = lines['h1i'][sel] + 1j * lines['h1q'][sel]
+    h2 = lines['h2i'][sel] + 1j * lines['h2q'][sel]
+    return max(np.abs(h1 - 1000).max(), np.abs(h2 - 200).max())
+
+
+def pp1_symbols(sc):
+    for _ in range(10):
+        sc.symbol('1K', pp=1)
+        sc.idle(20)
+
+
+def test_estimates_are_right_once_every_phase_has_come_round():
+    ce, lines = static_run(pp1_symbols)
+    assert [symbol_error(ce, lines, n) <= 4 for n in range(4, 10)] == [True] * 6
+
+
+def test_first_estimates_used_as_valid_fail_the_warm_up_check():
+    """Without the provisional mark, symbol 7 extrapolates from a wrong first estimate."""
+    original = model.estimate
+
+    def forgetful(symbol, grid, coefs, taps):
+        grid.new_provisional[:] = False
+        return original(symbol, grid, coefs, taps)
+
+    ce, lines = static_run(pp1_symbols, separate=forgetful)
+    assert symbol_error(ce, lines, 7) > 100
+
+
+def test_p2_symbols_after_a_short_frame_read_the_grid():
+    def frames(sc):
+        sc.frame()
+        sc.symbol('1K', pp=1, kind=model.P2)
+        for l in range(1, 61):
+            sc.symbol('1K', pp=1, phase=l % 4)
+        sc.frame()
+        sc.symbol('1K', pp=1, kind=model.P2)
+        sc.symbol('1K', pp=1, phase=1)
+
+    ce, lines = static_run(frames)
+    p2 = ce.symbols[61]
+    assert p2.header.type == model.P2 and not p2.fresh
+    assert not ce.symbols[62].fresh
+    assert symbol_error(ce, lines, 61) <= 4 and symbol_error(ce, lines, 62) <= 4
+
+
+def test_extrapolation_reaches_no_further_than_the_spacing():
+    assert model.weight(15, 3) == 4096
+    assert model.weight(3, 4) == 3072
+    assert model.weight(15, 16) == 3840
+    assert model.weight(31, 1) == 4096
+
+
+def test_error_cuts_the_windows_that_reach_past_it():
+    sc = Scenario('cut', 12, 8, channel=1)
+    sc.load_sets([7])
+    sc.configure(enable=1)
+    sc.settle()
+    for _ in range(5):
+        sc.symbol('8K', pp=7)
+    burst = sc.symbol('8K', pp=7, put=False)
+    burst.insert(4800, model_burst(1))
+    start = sc.put(burst)
+    bus, ops = sc.finish()
+    lines = HaarlemCE(8).run(bus, ops)
+    last = {key: value[lines['cycle'] >= start] for key, value in lines.items()}
+    # Q_avail is 199 at Dx = 24, and carrier k needs q up to floor(k / 24) + 4
+    assert not last['error'][:4704].any()
+    assert last['error'][4704:].all()
+    assert (last['h1i'][:4704] != 0).mean() > 0.9
+    for key in ('h1i', 'h1q', 'h2i', 'h2q'):
+        assert not last[key][4704:].any()
