@@ -11,7 +11,7 @@ MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem
 BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back \
   frame_length warm_up error_window coef_stop
 
-.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean
+.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case
 
 all: bench
 
@@ -45,6 +45,11 @@ signoff: vectors
 # Every CI step, with a closing count
 ci:
 	scripts/run_ci.sh
+
+# The clock report must fail on the placed database, where no tree drives the registers yet
+check-clock-report-case: $(FLOW_BUILD)/place.odb
+	$(call run_clock_report,$<,$(REPORT_DIR)/clock_placed_case.txt)
+	grep -qx 'clock trees: FAIL' $(REPORT_DIR)/clock_placed_case.txt
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/vectors

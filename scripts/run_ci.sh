@@ -30,6 +30,7 @@ step flow make placed
 step equivalence make equiv equiv-placed
 step early make early
 step floorplan make check-floorplan check-floorplan-cases
+step clock-report-case make check-clock-report-case
 step scan-shift make scan-shift scan-shift-cases
 step reset-check make x-check x-check-cases
 
