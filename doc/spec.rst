@@ -301,8 +301,10 @@ The filter keeps the rotated values of the symbols in flight in a queue of
 follow each other with no gap, needs at most 8 * floor(TAPS / 2) + 4. A run of
 symbols cut to a few carriers each by errors or early starts, packed into
 about 100 cycles, can overflow it. The oldest values are then dropped and the
-estimates of those short symbols are wrong, while their flags, index and
-timing stay right, and the first symbol after the run is exact again. This is
+estimates of those short symbols are wrong, while their index and timing stay
+right, and the first symbol after the run is exact again. Their error flags
+can differ from the model too, because a window that lost values to the
+overflow reads as cut off by an error. This is
 a known departure from the model. An exact queue would need
 24 * floor(TAPS / 2) + 10 entries, which costs 6,000 to 10,000 more cells.
 

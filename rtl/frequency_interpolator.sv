@@ -4,7 +4,8 @@
 // moves along the queue as the carriers pass. The polyphase FIR filters the
 // window with the coefficient word of the carrier's phase and the result is
 // rotated back. Every carrier rides a fixed delay line, placed so that the last
-// value its window needs has arrived even at Dx = 24.
+// value its window needs has arrived even at Dx = 24. A carrier whose window
+// needs a value that an error cut off leaves as a carrier in error.
 module frequency_interpolator
   import haarlem_ce_pkg::*;
 #(
@@ -23,6 +24,7 @@ module frequency_interpolator
   input  logic         loc_bearing,
   input  logic [12:0]  loc_q,
   input  logic [4:0]   sym_dx,
+  input  logic [12:0]  sym_p_last,
   input  logic [2:0]   sym_set,
   input  logic [15:0]  sym_shift,
   input  logic [2:0]   sym_fft,
@@ -127,6 +129,7 @@ module frequency_interpolator
   logic [4:0]  next_offset;
   logic [4:0]  offset;
   logic [2:0]  filter_set;
+  logic        in_spectrum;
 
   always_comb begin
     case (sym_fft)
@@ -140,6 +143,9 @@ module frequency_interpolator
   end
 
   assign offset = loc_sos ? 5'd0 : next_offset;
+
+  // The newest value of the carrier's window, at p + HALF, exists in the spectrum
+  assign in_spectrum = {1'b0, loc_q} + 14'(HALF) <= {1'b0, sym_p_last};
 
   always_ff @(posedge gated_clk) begin
     if (loc_valid && loc_sos) begin
@@ -170,13 +176,16 @@ module frequency_interpolator
   logic        valid_line [OUT_STAGE];
   logic [17:0] carrier_line [OUT_STAGE];
   logic [7:0]  address_line [COEF_STAGE + 1];
+  logic        spectrum_line [WINDOW_STAGE];
   logic [23:0] phasor_line [PHASOR_STAGE+1:INVERSE_STAGE];
   logic [11:0] phasor_cosine, phasor_sine;
 
   logic        valid_at [OUT_STAGE];
   logic [17:0] carrier_at [OUT_STAGE];
   logic [7:0]  address_at [COEF_STAGE + 1];
+  logic        spectrum_at [WINDOW_STAGE];
   logic [23:0] phasor_at [PHASOR_STAGE+1:INVERSE_STAGE];
+  logic        window_cut;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -190,8 +199,15 @@ module frequency_interpolator
   always_ff @(posedge gated_clk) begin
     carrier_line[0] <= {loc_sos, loc_eos, loc_error, loc_index};
     address_line[0] <= {loc_sos ? sym_set : filter_set, offset};
+    spectrum_line[0] <= in_spectrum;
     for (int s = 1; s < OUT_STAGE; s++) carrier_line[s] <= ~carrier_line[s-1];
     for (int s = 1; s <= COEF_STAGE; s++) address_line[s] <= ~address_line[s-1];
+    for (int s = 1; s < WINDOW_STAGE; s++) spectrum_line[s] <= !spectrum_line[s-1];
+
+    // The window's cut-off flag joins the error bit, so the carrier leaves
+    // with zero values and est_error like one past the error.
+    carrier_line[WINDOW_STAGE+1][15] <= (carrier_at[WINDOW_STAGE][15] || window_cut) ^ (WINDOW_STAGE % 2 == 0);
+
     phasor_line[PHASOR_STAGE+1] <= {phasor_cosine, phasor_sine} ^ {24{PHASOR_STAGE % 2 == 0}};
     for (int s = PHASOR_STAGE + 2; s <= INVERSE_STAGE; s++) phasor_line[s] <= ~phasor_line[s-1];
   end
@@ -203,6 +219,10 @@ module frequency_interpolator
 
   for (genvar s = 0; s <= COEF_STAGE; s++) begin : g_address_view
     assign address_at[s] = address_line[s] ^ {8{s % 2 == 1}};
+  end
+
+  for (genvar s = 0; s < WINDOW_STAGE; s++) begin : g_spectrum_view
+    assign spectrum_at[s] = spectrum_line[s] ^ (s % 2 == 1);
   end
 
   for (genvar s = PHASOR_STAGE + 1; s <= INVERSE_STAGE; s++) begin : g_phasor_view
@@ -366,11 +386,13 @@ module frequency_interpolator
     .test_enable (test_enable),
     .start       (window_start),
     .advance     (window_advance),
+    .in_spectrum (spectrum_at[WINDOW_STAGE-1]),
     .head_valid  (head_valid),
     .head_tag    (head_tag),
     .head_data   (head_data),
     .pop_count   (pop_count),
-    .window      (window)
+    .window      (window),
+    .cut_off     (window_cut)
   );
 
   // Coefficients

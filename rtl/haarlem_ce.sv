@@ -356,6 +356,7 @@ module haarlem_ce #(
     .loc_bearing (loc_bearing),
     .loc_q       (loc_q),
     .sym_dx      (sym_dx),
+    .sym_p_last  (sym_p_last),
     .sym_set     (sym_set),
     .sym_shift   (sym_shift),
     .sym_fft     (sym_fft),

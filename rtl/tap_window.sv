@@ -1,8 +1,10 @@
 // Window of TAPS rotated values for the filter. At a symbol's first carrier it
 // is loaded from the queue head as v(0) repeated, then v(1) to v(HALF); at
 // every later pilot-bearing carrier it moves up by one. An entry that is not
-// in the queue when it is needed will never come for this symbol, so the last
-// value is repeated instead.
+// in the queue when it is needed will never come for this symbol. Past the
+// last pilot-bearing carrier of the spectrum the last value is repeated, but a
+// value missing inside it was cut off by an error, and the window then stays
+// flagged as cut off until the next symbol starts.
 module tap_window #(
   parameter int TAPS = 8,
   parameter int WIDTH = 48,
@@ -16,13 +18,15 @@ module tap_window #(
 
   input  logic                            start,
   input  logic                            advance,
+  input  logic                            in_spectrum,
 
   input  logic [HEAD_DEPTH-1:0]           head_valid,
   input  logic [HEAD_DEPTH*TAG_WIDTH-1:0] head_tag,
   input  logic [HEAD_DEPTH*WIDTH-1:0]     head_data,
   output logic [COUNT_WIDTH-1:0]          pop_count,
 
-  output logic [TAPS*WIDTH-1:0]           window
+  output logic [TAPS*WIDTH-1:0]           window,
+  output logic                            cut_off
 );
 
   localparam int HALF = TAPS / 2;
@@ -33,6 +37,7 @@ module tap_window #(
   logic [WIDTH-1:0]     head_value [HALF + 1];
   logic [TAG_WIDTH-1:0] tag [HALF + 1];
   logic [TAG_WIDTH-1:0] window_tag, next_tag;
+  logic                 current, missing;
   logic                 window_clk;
 
   for (genvar i = 0; i <= HALF; i++) begin : g_head
@@ -49,10 +54,12 @@ module tap_window #(
   endfunction
 
   assign next_tag = window_tag + 1'b1;
+  assign current = head_valid[0] && tag[0] == window_tag;
 
   always_comb begin
     logic more;
     more = 1'b0;
+    missing = 1'b0;
     taps_next = taps;
     pop_count = '0;
 
@@ -66,12 +73,14 @@ module tap_window #(
         taps_next[BELOW + i] = more ? head_value[i] : taps_next[BELOW + i - 1];
         pop_count = pop_count + COUNT_WIDTH'(more);
       end
+      missing = !more;
     end else begin
       if (advance) begin
         for (int j = 0; j < TAPS - 1; j++) taps_next[j] = taps[j + 1];
-        if (head_valid[0] && tag[0] == window_tag) taps_next[TAPS - 1] = head_value[0];
+        if (current) taps_next[TAPS - 1] = head_value[0];
+        missing = !current;
       end
-      if (head_valid[0] && (advance && tag[0] == window_tag || older(tag[0], window_tag))) begin
+      if (advance && current || head_valid[0] && older(tag[0], window_tag)) begin
         pop_count = COUNT_WIDTH'(1);
       end
     end
@@ -94,6 +103,17 @@ module tap_window #(
       window_tag <= '0;
     end else if (start) begin
       window_tag <= next_tag;
+    end
+  end
+
+  // Cut-off flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_off <= 1'b0;
+    end else if (start) begin
+      cut_off <= in_spectrum && missing;
+    end else if (advance) begin
+      cut_off <= cut_off || in_spectrum && missing;
     end
   end
 
