@@ -47,12 +47,14 @@ module grid_engine (
   output logic [23:0] slot_h2_old,
   output logic [1:0]  slot_new_valid,
   output logic [1:0]  slot_old_valid,
+  output logic [1:0]  slot_new_provisional,
 
   input  logic        ti_valid,
-  input  logic [11:0] ti_h1_i,
-  input  logic [11:0] ti_h1_q,
-  input  logic [11:0] ti_h2_i,
-  input  logic [11:0] ti_h2_q,
+  input  logic [11:0] pilot_h1_i,
+  input  logic [11:0] pilot_h1_q,
+  input  logic [11:0] pilot_h2_i,
+  input  logic [11:0] pilot_h2_q,
+  input  logic        pilot_provisional,
 
   output logic        grid_busy
 );
@@ -75,8 +77,9 @@ module grid_engine (
   logic [4:0] buffer_pilots [BUFFERS];
   logic       buffer_loaded [BUFFERS];
 
-  logic [249:0] buffer_h1 [BUFFERS];
-  logic [249:0] buffer_h2 [BUFFERS];
+  logic [254:0] buffer_h1 [BUFFERS];
+  logic [254:0] buffer_h2 [BUFFERS];
+  logic [4:0]   buffer_provisional [BUFFERS];
 
   // Reader
 
@@ -192,43 +195,49 @@ module grid_engine (
     end
   end
 
-  // Write-back word: a pilot slot holds the new estimate in its E_old field
+  // Write-back word: a pilot slot holds the new estimate in its E_old field.
+  // A provisional E_new moves to E_old as invalid.
 
-  function automatic logic [255:0] write_back(input logic [249:0] word,
-                                              input logic [4:0] pilots);
+  function automatic logic [255:0] write_back(input logic [254:0] word,
+                                              input logic [4:0] pilots,
+                                              input logic [4:0] provisional);
     logic [255:0] result;
-    result = {6'd0, word};
+    result = {1'b0, word};
     for (int j = 0; j < 5; j++) begin
       if (pilots[j]) begin
         result[48*j +: 24] = word[48*j+24 +: 24];
         result[48*j+24 +: 24] = word[48*j +: 24];
         result[240+2*j] = 1'b1;
-        result[241+2*j] = word[240+2*j];
+        result[241+2*j] = word[240+2*j] && !word[250+j];
+        result[250+j] = provisional[j];
       end
     end
     return result;
   endfunction
 
-  logic [249:0] written_h1, written_h2;
-  logic [4:0]   written_pilots;
+  logic [254:0] written_h1, written_h2;
+  logic [4:0]   written_pilots, written_provisional;
   logic [255:0] write_h1, write_h2;
 
   always_comb begin
     case (write_buffer)
       2'd1: begin
-        {written_h1, written_h2, written_pilots} = {buffer_h1[1], buffer_h2[1], buffer_pilots[1]};
+        {written_h1, written_h2} = {buffer_h1[1], buffer_h2[1]};
+        {written_pilots, written_provisional} = {buffer_pilots[1], buffer_provisional[1]};
       end
       2'd2: begin
-        {written_h1, written_h2, written_pilots} = {buffer_h1[2], buffer_h2[2], buffer_pilots[2]};
+        {written_h1, written_h2} = {buffer_h1[2], buffer_h2[2]};
+        {written_pilots, written_provisional} = {buffer_pilots[2], buffer_provisional[2]};
       end
       default: begin
-        {written_h1, written_h2, written_pilots} = {buffer_h1[0], buffer_h2[0], buffer_pilots[0]};
+        {written_h1, written_h2} = {buffer_h1[0], buffer_h2[0]};
+        {written_pilots, written_provisional} = {buffer_pilots[0], buffer_provisional[0]};
       end
     endcase
   end
 
-  assign write_h1 = write_back(written_h1, written_pilots);
-  assign write_h2 = write_back(written_h2, written_pilots);
+  assign write_h1 = write_back(written_h1, written_pilots, written_provisional);
+  assign write_h2 = write_back(written_h2, written_pilots, written_provisional);
 
   // SRAMs, numbered 4t + bank
 
@@ -269,10 +278,10 @@ module grid_engine (
 
   // Each transmitter's four read buses meet in one select, registered in the
   // buffers
-  logic [249:0] read_h1, read_h2;
+  logic [254:0] read_h1, read_h2;
 
-  assign read_h1 = sram_rdata[{1'b0, returning_bank}][249:0];
-  assign read_h2 = sram_rdata[{1'b1, returning_bank}][249:0];
+  assign read_h1 = sram_rdata[{1'b0, returning_bank}][254:0];
+  assign read_h2 = sram_rdata[{1'b1, returning_bank}][254:0];
 
   // Lookups
 
@@ -305,8 +314,8 @@ module grid_engine (
     select_slot <= lookup_read_slot;
   end
 
-  logic [249:0] select_h1, select_h2;
-  logic [49:0]  slot_h1, slot_h2;
+  logic [254:0] select_h1, select_h2;
+  logic [50:0]  slot_h1, slot_h2;
 
   always_comb begin
     case (select_buffer)
@@ -314,27 +323,27 @@ module grid_engine (
       2'd2:    {select_h1, select_h2} = {buffer_h1[2], buffer_h2[2]};
       default: {select_h1, select_h2} = {buffer_h1[0], buffer_h2[0]};
     endcase
-    // valid bits on top, then E_old and E_new
+    // provisional and valid bits on top, then E_old and E_new
     case (select_slot)
       3'd1: begin
-        slot_h1 = {select_h1[243:242], select_h1[95:48]};
-        slot_h2 = {select_h2[243:242], select_h2[95:48]};
+        slot_h1 = {select_h1[251], select_h1[243:242], select_h1[95:48]};
+        slot_h2 = {select_h2[251], select_h2[243:242], select_h2[95:48]};
       end
       3'd2: begin
-        slot_h1 = {select_h1[245:244], select_h1[143:96]};
-        slot_h2 = {select_h2[245:244], select_h2[143:96]};
+        slot_h1 = {select_h1[252], select_h1[245:244], select_h1[143:96]};
+        slot_h2 = {select_h2[252], select_h2[245:244], select_h2[143:96]};
       end
       3'd3: begin
-        slot_h1 = {select_h1[247:246], select_h1[191:144]};
-        slot_h2 = {select_h2[247:246], select_h2[191:144]};
+        slot_h1 = {select_h1[253], select_h1[247:246], select_h1[191:144]};
+        slot_h2 = {select_h2[253], select_h2[247:246], select_h2[191:144]};
       end
       3'd4: begin
-        slot_h1 = {select_h1[249:248], select_h1[239:192]};
-        slot_h2 = {select_h2[249:248], select_h2[239:192]};
+        slot_h1 = {select_h1[254], select_h1[249:248], select_h1[239:192]};
+        slot_h2 = {select_h2[254], select_h2[249:248], select_h2[239:192]};
       end
       default: begin
-        slot_h1 = {select_h1[241:240], select_h1[47:0]};
-        slot_h2 = {select_h2[241:240], select_h2[47:0]};
+        slot_h1 = {select_h1[250], select_h1[241:240], select_h1[47:0]};
+        slot_h2 = {select_h2[250], select_h2[241:240], select_h2[47:0]};
       end
     endcase
   end
@@ -346,6 +355,7 @@ module grid_engine (
     slot_h2_old <= slot_h2[47:24];
     slot_new_valid <= {slot_h2[48], slot_h1[48]} & {2{!select_fresh}};
     slot_old_valid <= {slot_h2[49], slot_h1[49]} & {2{!select_fresh}};
+    slot_new_provisional <= {slot_h2[50], slot_h1[50]} & {2{!select_fresh}};
   end
 
   // Store pipeline, level with the separator output
@@ -489,17 +499,19 @@ module grid_engine (
     end
 
     grid_buffer u_buffer (
-      .clk         (clk),
-      .test_enable (test_enable),
-      .load        (returning && returning_buffer == 2'(b)),
-      .load_fresh  (returning_fresh),
-      .load_h1     (read_h1),
-      .load_h2     (read_h2),
-      .store       (store),
-      .store_h1    ({ti_h1_i, ti_h1_q}),
-      .store_h2    ({ti_h2_i, ti_h2_q}),
-      .word_h1     (buffer_h1[b]),
-      .word_h2     (buffer_h2[b])
+      .clk                (clk),
+      .test_enable        (test_enable),
+      .load               (returning && returning_buffer == 2'(b)),
+      .load_fresh         (returning_fresh),
+      .load_h1            (read_h1),
+      .load_h2            (read_h2),
+      .store              (store),
+      .store_h1           ({pilot_h1_i, pilot_h1_q}),
+      .store_h2           ({pilot_h2_i, pilot_h2_q}),
+      .store_provisional  (pilot_provisional),
+      .word_h1            (buffer_h1[b]),
+      .word_h2            (buffer_h2[b]),
+      .stored_provisional (buffer_provisional[b])
     );
   end
 

@@ -202,12 +202,14 @@ module haarlem_ce #(
   logic [9:0]  lookup_word;
   logic [2:0]  lookup_read_slot, lookup_store_slot;
   logic [23:0] slot_h1_new, slot_h1_old, slot_h2_new, slot_h2_old;
-  logic [1:0]  slot_new_valid, slot_old_valid;
-  logic        ext_valid, ext_first, ext_pilot, ext_odd, ext_miso, ext_noest;
+  logic [1:0]  slot_new_valid, slot_old_valid, slot_new_provisional;
+  logic        ext_valid, ext_first, ext_pilot, ext_odd, ext_miso, ext_noest, ext_empty;
   logic [11:0] ext_z_i, ext_z_q, ext_h1_i, ext_h1_q, ext_h2_i, ext_h2_q;
   logic        grid_busy, separator_busy, td_busy;
   logic        ti_valid, ti_first;
   logic [11:0] ti_h1_i, ti_h1_q, ti_h2_i, ti_h2_q;
+  logic [11:0] pilot_h1_i, pilot_h1_q, pilot_h2_i, pilot_h2_q;
+  logic        pilot_provisional;
 
   time_interpolator u_time_interpolator (
     .clk               (clk),
@@ -258,12 +260,14 @@ module haarlem_ce #(
     .slot_h2_old       (slot_h2_old),
     .slot_new_valid    (slot_new_valid),
     .slot_old_valid    (slot_old_valid),
+    .slot_new_provisional (slot_new_provisional),
     .ext_valid         (ext_valid),
     .ext_first         (ext_first),
     .ext_pilot         (ext_pilot),
     .ext_odd           (ext_odd),
     .ext_miso          (ext_miso),
     .ext_noest         (ext_noest),
+    .ext_empty         (ext_empty),
     .ext_z_i           (ext_z_i),
     .ext_z_q           (ext_z_q),
     .ext_h1_i          (ext_h1_i),
@@ -302,11 +306,13 @@ module haarlem_ce #(
     .slot_h2_old       (slot_h2_old),
     .slot_new_valid    (slot_new_valid),
     .slot_old_valid    (slot_old_valid),
+    .slot_new_provisional (slot_new_provisional),
     .ti_valid          (ti_valid),
-    .ti_h1_i           (ti_h1_i),
-    .ti_h1_q           (ti_h1_q),
-    .ti_h2_i           (ti_h2_i),
-    .ti_h2_q           (ti_h2_q),
+    .pilot_h1_i        (pilot_h1_i),
+    .pilot_h1_q        (pilot_h1_q),
+    .pilot_h2_i        (pilot_h2_i),
+    .pilot_h2_q        (pilot_h2_q),
+    .pilot_provisional (pilot_provisional),
     .grid_busy         (grid_busy)
   );
 
@@ -319,6 +325,7 @@ module haarlem_ce #(
     .ext_odd        (ext_odd),
     .ext_miso       (ext_miso),
     .ext_noest      (ext_noest),
+    .ext_empty      (ext_empty),
     .ext_z_i        (ext_z_i),
     .ext_z_q        (ext_z_q),
     .ext_h1_i       (ext_h1_i),
@@ -331,6 +338,11 @@ module haarlem_ce #(
     .ti_h1_q        (ti_h1_q),
     .ti_h2_i        (ti_h2_i),
     .ti_h2_q        (ti_h2_q),
+    .pilot_h1_i     (pilot_h1_i),
+    .pilot_h1_q     (pilot_h1_q),
+    .pilot_h2_i     (pilot_h2_i),
+    .pilot_h2_q     (pilot_h2_q),
+    .pilot_provisional (pilot_provisional),
     .td_noest       (td_noest),
     .separator_busy (separator_busy)
   );

@@ -1,7 +1,9 @@
 // MISO separator: splits each scattered pilot into one estimate per
 // transmitter, using the extrapolation of its neighbour q - 1 (of q = 1 for the
 // first carrier) to rebuild the neighbour's pilot. It also closes the TI
-// stream, so extrapolated carriers pass through it unchanged.
+// stream, so extrapolated carriers pass through it unchanged. A pilot whose
+// neighbour has no stored E_new gets a provisional estimate, which goes to the
+// grid on pilot_* but reaches the filter as 0, like a carrier without estimate.
 module miso_separator (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,6 +14,7 @@ module miso_separator (
   input  logic        ext_odd,
   input  logic        ext_miso,
   input  logic        ext_noest,
+  input  logic        ext_empty,
   input  logic [11:0] ext_z_i,
   input  logic [11:0] ext_z_q,
   input  logic [11:0] ext_h1_i,
@@ -25,6 +28,11 @@ module miso_separator (
   output logic [11:0] ti_h1_q,
   output logic [11:0] ti_h2_i,
   output logic [11:0] ti_h2_q,
+  output logic [11:0] pilot_h1_i,
+  output logic [11:0] pilot_h1_q,
+  output logic [11:0] pilot_h2_i,
+  output logic [11:0] pilot_h2_q,
+  output logic        pilot_provisional,
   output logic        td_noest,
   output logic        separator_busy
 );
@@ -34,6 +42,7 @@ module miso_separator (
   // is kept from the entry before. At q = 0 the entry carries that of q = 1.
 
   logic [11:0] previous_h1_i, previous_h1_q, previous_h2_i, previous_h2_q;
+  logic        previous_empty;
 
   always_ff @(posedge clk) begin
     if (ext_valid) begin
@@ -41,6 +50,7 @@ module miso_separator (
       previous_h1_q <= ext_h1_q;
       previous_h2_i <= ext_h2_i;
       previous_h2_q <= ext_h2_q;
+      previous_empty <= ext_empty;
     end
   end
 
@@ -51,9 +61,15 @@ module miso_separator (
   assign partner_h2_i = ext_first ? ext_h2_i : previous_h2_i;
   assign partner_h2_q = ext_first ? ext_h2_q : previous_h2_q;
 
-  // Stage 1: z + z' and s (z - z'), with z' = h1' - s h2' and s = -1 on odd q
+  logic partner_empty;
 
-  logic               first_1, pilot_1, miso_1, noest_1, valid_1;
+  assign partner_empty = ext_first ? ext_empty : previous_empty;
+
+  // Stage 1: z + z' and s (z - z'), with z' = h1' - s h2' and s = -1 on odd q
+  // A carrier without estimate, or a pilot whose estimate is provisional,
+  // gives 0 to the filter and raises NOEST.
+
+  logic               first_1, pilot_1, miso_1, noest_1, provisional_1, valid_1;
   logic [11:0]        z_i_1, z_q_1;
   logic signed [14:0] sum_i_1, sum_q_1, difference_i_1, difference_q_1;
   logic [11:0]        h1_i_1, h1_q_1, h2_i_1, h2_q_1;
@@ -76,7 +92,8 @@ module miso_separator (
     first_1 <= ext_first;
     pilot_1 <= ext_pilot;
     miso_1 <= ext_miso;
-    noest_1 <= ext_noest;
+    noest_1 <= ext_pilot ? ext_miso && partner_empty : ext_noest;
+    provisional_1 <= ext_miso && partner_empty;
     z_i_1 <= ext_z_i;
     z_q_1 <= ext_z_q;
     if (ext_odd) begin
@@ -112,10 +129,15 @@ module miso_separator (
       td_noest <= 1'b0;
     end else begin
       ti_valid <= valid_1;
-      td_noest <= valid_1 && !pilot_1 && noest_1;
+      td_noest <= valid_1 && noest_1;
     end
     ti_first <= first_1;
-    if (pilot_1 && miso_1) begin
+    if (noest_1) begin
+      ti_h1_i <= 12'd0;
+      ti_h1_q <= 12'd0;
+      ti_h2_i <= 12'd0;
+      ti_h2_q <= 12'd0;
+    end else if (pilot_1 && miso_1) begin
       ti_h1_i <= halve(sum_i_1);
       ti_h1_q <= halve(sum_q_1);
       ti_h2_i <= halve(difference_i_1);
@@ -130,6 +152,23 @@ module miso_separator (
       ti_h1_q <= h1_q_1;
       ti_h2_i <= h2_i_1;
       ti_h2_q <= h2_q_1;
+    end
+  end
+
+  // New estimate for the grid, kept even when provisional
+
+  always_ff @(posedge clk) begin
+    pilot_provisional <= provisional_1;
+    if (miso_1) begin
+      pilot_h1_i <= halve(sum_i_1);
+      pilot_h1_q <= halve(sum_q_1);
+      pilot_h2_i <= halve(difference_i_1);
+      pilot_h2_q <= halve(difference_q_1);
+    end else begin
+      pilot_h1_i <= z_i_1;
+      pilot_h1_q <= z_q_1;
+      pilot_h2_i <= 12'd0;
+      pilot_h2_q <= 12'd0;
     end
   end
 

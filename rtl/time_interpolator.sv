@@ -61,6 +61,7 @@ module time_interpolator
   input  logic [23:0] slot_h2_old,
   input  logic [1:0]  slot_new_valid,
   input  logic [1:0]  slot_old_valid,
+  input  logic [1:0]  slot_new_provisional,
 
   output logic        ext_valid,
   output logic        ext_first,
@@ -68,6 +69,7 @@ module time_interpolator
   output logic        ext_odd,
   output logic        ext_miso,
   output logic        ext_noest,
+  output logic        ext_empty,
   output logic [11:0] ext_z_i,
   output logic [11:0] ext_z_q,
   output logic [11:0] ext_h1_i,
@@ -327,7 +329,7 @@ module time_interpolator
     fresh_2 <= fresh_1;
   end
 
-  // Weight W = min(a1 R(d), 8191), five stages to edge L + 5
+  // Weight W = min(a1 R(d), 4096), five stages to edge L + 5
 
   function automatic logic [12:0] reciprocal(input logic [4:0] d);
     case (d)
@@ -389,7 +391,7 @@ module time_interpolator
     weight_full_4 <= 18'(age_3) * 18'(reciprocal_3);
     weight_ok_4 <= weight_ok_3;
 
-    weight_5 <= (weight_full_4 > 18'd8191) ? 13'd8191 : weight_full_4[12:0];
+    weight_5 <= (weight_full_4 > 18'd4096) ? 13'd4096 : weight_full_4[12:0];
     weight_ok_5 <= weight_ok_4;
   end
 
@@ -423,10 +425,12 @@ module time_interpolator
   assign stored_old[3] = slot_h2_old[11:0];
 
   // Multiplier inputs
+  // A provisional E_new is passed on as the value, for a pilot that takes
+  // this carrier as its partner, but counts as no estimate for the filter.
   logic signed [12:0] difference_6 [4];
   logic [11:0]        new_6 [4];
   logic [12:0]        weight_6;
-  logic [1:0]         has_new_6, both_valid_6;
+  logic [1:0]         has_new_6, usable_6, both_valid_6;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -436,7 +440,8 @@ module time_interpolator
     end
     weight_6 <= weight_5;
     has_new_6 <= slot_new_valid;
-    both_valid_6 <= slot_new_valid & slot_old_valid & {2{weight_ok_5}};
+    usable_6 <= slot_new_valid & ~slot_new_provisional;
+    both_valid_6 <= slot_new_valid & ~slot_new_provisional & slot_old_valid & {2{weight_ok_5}};
   end
 
   // The product is taken in three slices of the weight and summed over the
@@ -448,7 +453,7 @@ module time_interpolator
   logic signed [16:0] slice_high_7 [4];
   logic               negative_7 [4];
   logic [11:0]        new_7 [4];
-  logic [1:0]         has_new_7, both_valid_7;
+  logic [1:0]         has_new_7, usable_7, both_valid_7;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -459,13 +464,14 @@ module time_interpolator
       new_7[lane] <= new_6[lane];
     end
     has_new_7 <= has_new_6;
+    usable_7 <= usable_6;
     both_valid_7 <= both_valid_6;
   end
 
   logic signed [22:0] partial_8 [4];
   logic signed [16:0] slice_high_8 [4];
   logic [11:0]        new_8 [4];
-  logic [1:0]         has_new_8, both_valid_8;
+  logic [1:0]         has_new_8, usable_8, both_valid_8;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -475,13 +481,14 @@ module time_interpolator
       new_8[lane] <= new_7[lane];
     end
     has_new_8 <= has_new_7;
+    usable_8 <= usable_7;
     both_valid_8 <= both_valid_7;
   end
 
   // Multiplier outputs, with the rounding bias
   logic signed [25:0] biased_9 [4];
   logic [11:0]        new_9 [4];
-  logic [1:0]         has_new_9, both_valid_9;
+  logic [1:0]         has_new_9, usable_9, both_valid_9;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -489,6 +496,7 @@ module time_interpolator
       new_9[lane] <= new_8[lane];
     end
     has_new_9 <= has_new_8;
+    usable_9 <= usable_8;
     both_valid_9 <= both_valid_8;
   end
 
@@ -518,7 +526,8 @@ module time_interpolator
     ext_h1_q <= extrapolated[1];
     ext_h2_i <= extrapolated[2];
     ext_h2_q <= extrapolated[3];
-    ext_noest <= has_new_9 != 2'b11;
+    ext_noest <= usable_9 != 2'b11;
+    ext_empty <= has_new_9 != 2'b11;
   end
 
   assign ext_valid = pipe_valid[DEPTH];
