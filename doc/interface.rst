@@ -423,7 +423,8 @@ changes that symbol's results.
 goes through the handshake. A read returns a snapshot taken while the
 handshake was in the ``clk`` domain. ERROR is set when a symbol error is
 counted. NOEST is set when the time interpolator gives a zero estimate because
-no stored estimate is valid. RUNNING is the ``clk`` copy of ENABLE. BUSY is 1
+no stored estimate is valid, or the only one is provisional (a first estimate
+after the grid was invalidated, see the specification). RUNNING is the ``clk`` copy of ENABLE. BUSY is 1
 while an accepted symbol is open or any of its estimates or grid writes is
 still in the pipeline. RELOAD is 1 from a ``rst_n`` reset until the ``pclk``
 side has sent the configuration again. A write of 1 to ERROR or NOEST clears
