@@ -8,8 +8,7 @@ RTL_FILES := $(shell cat tb/rtl.f)
 BENCH_FILES := tb/haarlem_ce_tb.sv
 MODEL_FILES := $(wildcard tb/models/*.sv)
 MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem_ce.sv
-BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back \
-  frame_length warm_up error_window coef_stop
+BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back
 
 .PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case
 

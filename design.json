@@ -72,11 +72,7 @@
    "+test=errors",
    "+test=frame",
    "+test=shift",
-   "+test=back_to_back",
-   "+test=frame_length",
-   "+test=warm_up",
-   "+test=error_window",
-   "+test=coef_stop"
+   "+test=back_to_back"
   ]
  },
  "spec": "doc/spec.rst",

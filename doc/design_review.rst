@@ -129,7 +129,7 @@ names a check in ``model/test_model.py``.
      - Already handled: a jump is judged only when no frame start was seen
        since the previous data symbol, and P2 symbols read the grid. The old
        design passed the new run unchanged.
-     - ``frame_length``; ``test_model`` P2 symbols after a short frame
+     - ``frame``; ``test_model`` P2 symbols after a short frame
    * - R12
      - high
      - PP1 with H1 = 1000 and H2 = 200: the first estimate after an
@@ -139,7 +139,7 @@ names a check in ``model/test_model.py``.
      - Fixed: such an estimate is stored as provisional (one spare bit per
        carrier in the grid word), serves only to rebuild its carrier's pilot
        as a partner, counts as no estimate otherwise, and never becomes E_old.
-     - ``warm_up``; ``test_model`` warm-up checks, which fail on the old model
+     - ``miso_siso``; ``test_model`` warm-up checks, which fail on the old model
    * - R13
      - medium
      - Dx = 24 with valid missing at carrier 4,800: the 96 carriers before it
@@ -148,7 +148,7 @@ names a check in ``model/test_model.py``.
      - Fixed: every estimate whose window needs a value beyond the last
        pilot-bearing carrier before the error is zero with ``est_error``,
        decided by index, so the model and the RTL agree.
-     - ``error_window``, ``errors``; ``test_model`` error cuts windows
+     - ``errors``; ``test_model`` error cuts windows
    * - R14
      - medium
      - A missing valid cycle, or a symbol stopped without its end strobe,
@@ -157,8 +157,8 @@ names a check in ``model/test_model.py``.
        values.
      - Already handled: every carrier reloads the filter's drain count, and
        each gate is open during its domain's reset.
-     - ``error_window`` (a symbol cut without its end strobe, then 500 idle
-       cycles), ``errors``, ``reset_apb``
+     - ``errors`` (a symbol cut without its end strobe, then 500 idle
+       cycles), ``reset_apb``
    * - R15
      - medium
      - ENABLE cleared just before a symbol that follows without a gap: a
@@ -168,7 +168,7 @@ names a check in ``model/test_model.py``.
      - Already handled: commands need RUNNING and BUSY both 0, BUSY covers the
        filter until the last estimate has left, and RUNNING follows the
        ``clk`` copy of ENABLE at once.
-     - ``coef_stop``, ``coef_apb``
+     - ``coef_apb``
    * - R16
      - medium
      - 32K PP8 with a frame of 51 symbols: one phase extrapolates at count 67
@@ -176,4 +176,4 @@ names a check in ``model/test_model.py``.
        18 dB.
      - Fixed: the weight is capped at 1 (it was capped at 2), which no
        regular spacing reaches.
-     - ``frame_length``; ``test_model`` extrapolation reach
+     - ``frame``; ``test_model`` extrapolation reach

@@ -16,8 +16,7 @@ from scenario import Scenario  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / 'tests' / 'cases'
 CASES = ('workload', 'sizes', 'patterns', 'miso_siso', 'reset_clk', 'reset_apb',
-         'coef_apb', 'header', 'errors', 'frame', 'shift', 'back_to_back',
-         'frame_length', 'warm_up', 'error_window', 'coef_stop')
+         'coef_apb', 'header', 'errors', 'frame', 'shift', 'back_to_back')
 
 
 def rtl_taps():

@@ -1,6 +1,8 @@
-"""Symbol errors of every kind and a phase jump, each followed by 2 * Dy good symbols, and
-three first errors before the second pilot-bearing carrier, each followed by two."""
+"""Symbol errors of every kind and a phase jump, each followed by 2 * Dy good symbols, three
+first errors before the second pilot-bearing carrier, each followed by two, and errors that cut
+off the filter windows of earlier carriers."""
 
+from haarlem_ce_model import schedule
 from scenario import STATUS, Burst, Medium
 
 SEED = 909
@@ -109,3 +111,56 @@ def build(sc):
     sc.read_status(0x06, errors=11)
     sc.write(STATUS, 0x02)
     sc.read_status(0x04, errors=11)
+    after_ops(sc)
+    cut_windows(sc)
+
+
+def after_ops(sc):
+    schedule(sc.ops)
+    sc.idle_until(max(op.hi for op in sc.ops) + 320)
+
+
+def good(sc, size, pp, count):
+    for _ in range(count):
+        sc.symbol(size, pp=pp)
+        sc.others(1, lengths=(20, 100))
+
+
+# Estimates whose windows an error cut off leave as zero with the error flag, and a symbol
+# cut without an end strobe drains while the bus stays idle.
+def cut_windows(sc):
+    # 8K PP7 (Dx = 24): valid missing at carrier 4,800
+    good(sc, '8K', 7, 4)
+    burst = sc.symbol('8K', pp=7, put=False)
+    burst.insert(4800, Burst(1))
+    sc.put(burst)
+    good(sc, '8K', 7, 4)
+
+    # 1K PP7: an error after the last pilot-bearing carrier (840) cuts no window
+    burst = sc.symbol('1K', pp=7, put=False)
+    burst.insert(846, Burst(1))
+    sc.put(burst)
+    good(sc, '1K', 7, 4)
+
+    # 1K PP7: an early end of symbol just after a pilot-bearing carrier
+    burst = sc.symbol('1K', pp=7, put=False)
+    burst.cut(481)
+    sc.put(burst)
+    good(sc, '1K', 7, 4)
+
+    # a symbol that stops without its end strobe, then nothing on the bus for 500 cycles
+    burst = sc.symbol('1K', pp=6, put=False)
+    burst.cut(600, eos=False)
+    sc.put(burst)
+    sc.idle(500)
+    good(sc, '1K', 6, 4)
+
+    # one missing valid cycle with the filter full
+    burst = sc.symbol('2K', pp=6, put=False)
+    burst.insert(1000, Burst(1))
+    sc.put(burst)
+    sc.idle(500)
+    good(sc, '1K', 6, 4)
+
+    sc.idle(600)
+    sc.read_status(0x07, errors=16)
