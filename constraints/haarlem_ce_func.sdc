@@ -79,9 +79,17 @@ set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[15]}]
 
 # Scan and test are off in functional use. Shift mode holds both enables at 1 and times
-# their paths at the shift speed.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# their paths at the shift speed. Sign-off, synthesis and the timing views read these lines.
+if {![info exists ::scan_enables_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # The layout flow sets ::scan_enables_free, so that its repairs see the trees of both
+  # enables, whose slew and load sign-off measures. Their paths stay untimed, as under the
+  # case analysis of either mode, since timing them at 1 GHz would have repair rebuild the
+  # tree of 16,000 SE pins for a 500 ps budget that no mode checks.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # Resets
 # Each reset is sampled by the two-flop synchronizer of its own domain and has no clock

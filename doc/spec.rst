@@ -422,12 +422,16 @@ At 54% utilization over the notched core that needs
 (23,750 + 7,300) / 0.54 = 57,500 um^2, which gives W = 230 um, H = 276 um and
 a notch of 57.5 by 92 um. The RTL came out with about 16,700 flip-flops,
 which the 0.12 um^2 average did not foresee, and the placed cells took
-10,650 um^2, so the flow builds W = 241.9 um (54.8% after placement). The
-routed block reads 56.0%, which sets the outline at RTL freeze to W = 246.4
-um (``runs/signoff_second.rst``).
+10,650 um^2. At W = 241.9 um the block read 54.8% placed and 56.0% routed
+(``runs/signoff_second.rst``). The outline at RTL freeze holds both within a
+point of 54%, since CI checks the placed DEF and sign-off the routed one:
+cells, taps and SRAMs take about 34,600 um^2 placed and 35,400 um^2 routed,
+and their mean of 35,000 um^2 at 54% needs a notched core of 64,800 um^2,
+which W = 244.9 um gives (H = 294.0 um, a notch of 61.2 by 98.0 um). The
+block then read 53.4% placed and 54.7% routed (``runs/layout_electrical.rst``).
 
 - The eight grid SRAMs stand in four columns of two in the north-west, west
-  of the notch (172 um wide there). The two columns of a transmitter face each
+  of the notch (184 um wide there). The two columns of a transmitter face each
   other, one of them mirrored, so that their left-edge pins look into a
   shared channel that holds that transmitter's 4:1 select, word registers and
   write merge.
@@ -495,7 +499,10 @@ Signals use M1 to M7.
 Flow
 ----
 
-Synthesis, floorplan, power grid, scan swap, placement, scan stitching,
-clock tree, routing, fill, ECO and GDS are one Tcl script each, driven by
-make, with a database saved after each stage. The tools that run each step are
-listed in ``tools/README.rst``.
+Synthesis, floorplan, power grid, scan swap, placement, scan stitching and
+the scan-enable tree, clock tree, routing, ECO, fill and GDS are one Tcl
+script each, driven by make, with a database saved after each stage. The ECO
+repairs what the extracted wires of the routed block leave of slew, load,
+fanout, setup or hold, routes only the nets it changed again, and passes the
+database on unchanged when nothing needs repair. The tools that run each step
+are listed in ``tools/README.rst``.

@@ -9,6 +9,8 @@ set_thread_count $threads
 # The slow and fast views are read into one session, and each scene picks its own.
 foreach lib [concat $liberty_files $fast_liberty_files] { read_liberty $lib }
 read_db $out_dir/place.odb
+# scan_en and test_mode stay free in func mode, so that every repair sees their trees
+set ::scan_enables_free 1
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 set scenes {func_slow func_fast shift_slow shift_fast}

@@ -4,7 +4,7 @@ set out_dir $::env(RESULTS_DIR)
 set_thread_count $threads
 
 foreach lib $liberty_files { read_liberty $lib }
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 filler_placement $fill_cells
 global_connect

@@ -60,4 +60,8 @@ foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format end > $report_dir/final_setup_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 5 -format end > $report_dir/final_hold_$scene.rpt
 }
+# Sign-off measures slew, load and fanout on the trees of scan_en and test_mode too, which
+# their case analysis hides here, so the limits are reported with both enables free.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt

@@ -66,7 +66,7 @@ $(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/power.stamp $(FLOW_BUILD)/floorplan.odb
 	$(call run_stage,power,$(LOG_DIR)/power.log)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/power.stamp FORCE
-	@$(call update_stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS))
+	@$(call update_stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl $(LAYOUT_SETTINGS))
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/power.odb
 	rm -f $@
@@ -116,16 +116,17 @@ early: $(PLACED_DEF)
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# Clock tree, routing, fill, final views and GDS
+# Clock tree, routing, ECO, fill, final views and GDS
 SDC_SHIFT ?= constraints/haarlem_ce_shift.sdc
 FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/haarlem_ce.def
 FINAL_GDS = $(FINAL_DIR)/haarlem_ce.gds
 MODE_SETTINGS = $(LAYOUT_SETTINGS) $(SDC_SHIFT)
 
-.PHONY: cts route fill final gds layout
+.PHONY: cts route eco fill final gds layout
 cts: $(FLOW_BUILD)/cts.odb $(REPORT_DIR)/clock_cts.txt
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 fill: $(FLOW_BUILD)/fill.odb
 final: $(FINAL_DEF) $(REPORT_DIR)/clock_final.txt
 gds: $(FINAL_GDS)
@@ -150,10 +151,18 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/cts.odb
 	$(call run_mode_stage,route,$(LOG_DIR)/route.log)
 	cat $(REPORT_DIR)/route_summary.txt
 
-$(FLOW_BUILD)/fill.stamp: $(FLOW_BUILD)/route.stamp FORCE
+# ECO on the routed database: repairs what the extracted wires leave, or passes it on
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
+	@$(call update_stamp,$@,$< flow/eco.tcl $(MODE_SETTINGS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/route.odb
+	rm -f $@
+	$(call run_mode_stage,eco,$(LOG_DIR)/eco.log)
+
+$(FLOW_BUILD)/fill.stamp: $(FLOW_BUILD)/eco.stamp FORCE
 	@$(call update_stamp,$@,$< flow/fill.tcl $(MODE_SETTINGS))
 
-$(FLOW_BUILD)/fill.odb: $(FLOW_BUILD)/fill.stamp $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/fill.odb: $(FLOW_BUILD)/fill.stamp $(FLOW_BUILD)/eco.odb
 	rm -f $@
 	$(call run_mode_stage,fill,$(LOG_DIR)/fill.log)
 

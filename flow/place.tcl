@@ -5,6 +5,8 @@ set_thread_count $threads
 
 foreach lib $liberty_files { read_liberty $lib }
 read_db $out_dir/power.odb
+# scan_en and test_mode free, so that repair sees their trees (the constraints tell why)
+set ::scan_enables_free 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -39,16 +41,19 @@ if {$fenced != 64} { error "found $fenced carrier bus registers, not 64" }
 # Global placement
 global_placement -timing_driven -density $place_density
 
-# Scan chains
+# Scan chains and the scan-enable tree, which brings scan_en its port buffer
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_tree.tcl]
 
 # Port buffers
-# Every input that reaches logic gets a buffer at its pin. buffer_ports leaves out the enables
-# that the constraints hold by case analysis, so those get theirs by name.
-buffer_ports -inputs
-foreach port {scan_en test_mode} {
-  insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+# Every port that meets logic gets a buffer at its pin; scan_en has its own from the tree.
+# The resets have no input delay but a bound, which timing repair won back by taking their
+# buffers out, so theirs go in by name and are kept.
+foreach port {rst_n presetn} {
+  set_dont_touch [insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer \
+    -net_name ${port}_buffered]
 }
+buffer_ports -inputs -outputs
 
 # Repair
 estimate_parasitics -placement

@@ -21,7 +21,12 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
 report_checks -path_delay max -group_path_count 1 -format end -digits 1 > $report_dir/setup_groups.rpt
 report_checks -path_delay max -path_group clk -group_path_count 50 -format end -digits 1 > $report_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $report_dir/hold_ends.rpt
+# Sign-off measures slew, load and fanout on the trees of scan_en and test_mode too, which
+# their case analysis hides here, so the limits are reported with both enables free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
+set limit_misses [llength [regexp -all -inline -line {\(VIOLATED\)} [exec cat $report_dir/limits.rpt]]]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_clock_min_period -include_port_paths > $report_dir/min_period.rpt
 
 # Port paths by interface
@@ -100,6 +105,7 @@ puts $summary [format "cell area            %.0f um2, taps %.0f um2, macros %.0f
 puts $summary [format "notched core         %.0f um2" $core_area]
 puts $summary [format "utilization          %.1f%%" $utilization]
 puts $summary [format "scan_en tree         %d buffers, at most %d loads on a net" $tree_buffers $tree_fanout]
+puts $summary [format "limits               %d pins over slew, load or fanout, enables free" $limit_misses]
 puts $summary "trial global route   [expr {$routable ? {no overflow} : {overflow, see routability.rpt}}]"
 foreach {name paths} $interfaces {
   puts $summary [format "%-20s %.1f ps" $name [expr {[worst_of $paths] * 1e12}]]

@@ -12,6 +12,8 @@ set_thread_count $route_threads
 # port delays count from the register nearest the mean clock arrival with those wires.
 foreach lib [concat $liberty_files $fast_liberty_files] { read_liberty $lib }
 read_db $out_dir/cts.odb
+# scan_en and test_mode stay free in func mode, so that every repair sees their trees
+set ::scan_enables_free 1
 set_mode func
 set_mode shift
 set scenes {func_slow func_fast shift_slow shift_fast}

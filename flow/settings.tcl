@@ -45,10 +45,14 @@ set slvt_cells *_ASAP7_75t_SL
 # The die is a rectangle 1.2 times as tall as wide with a notch of a quarter of the width by
 # 0.4 of it cut from the north-east corner. Sizes snap to the site (0.054) and the row
 # (0.270), so rows fill the core exactly. The width sets cells, taps and SRAMs at about
-# 54% of the notched core.
+# 54% of the notched core. The frozen RTL places with 34,600 um2 of them and routes with
+# 35,400 (fill and decaps left out), and the placed DEF (in CI) and the routed one (at
+# sign-off) are each held within a point of 54%, so the core is sized for their mean of
+# 35,000 um2: 35,000 / 0.54 = 64,800 um2, which W = 244.9 (4,536 sites) gives. It read
+# 53.4% placed and 54.7% routed.
 proc snap {value step} { format %.3f [expr {round($value / $step) * $step}] }
 set site asap7sc7p5t
-set die_width 241.92
+set die_width 244.944
 set die_height [snap [expr {1.2 * $die_width}] 0.27]
 set notch_width [snap [expr {$die_width / 4}] 0.054]
 set notch_height [snap [expr {0.4 * $die_width}] 0.27]
@@ -94,6 +98,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch_west 0.576
 set pin_pitch_east 0.576
+
+# Scan-enable tree, built by location after the first global placement (flow/scan_tree.tcl)
+# From the SE pins up, each level's buffer and most loads. The last level repeats up to a
+# single buffer, which the port's buffer drives.
+set scan_tree_levels {{BUFx4f_ASAP7_75t_L 24} {BUFx6f_ASAP7_75t_L 12} {BUFx12f_ASAP7_75t_L 12}}
+set scan_tree_root BUFx12f_ASAP7_75t_L
 
 # Feedthrough register fence, halfway up the band
 set feedthrough_fence_height 10.0

@@ -80,3 +80,13 @@ in the file named in the first column.
      - 0
      - 0
      -
+   * - ``layout_electrical.rst``
+     - ``39f58a2`` with the flow changes
+     - GDS, electrical and slack
+     - 64,115
+     - +56.0 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 11,445
