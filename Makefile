@@ -39,7 +39,7 @@ signoff-ci: vectors
 
 # The whole sign-off from this checkout, with the project's own checks
 signoff: vectors
-	scripts/run_signoff.sh
+	scripts/run_signoff.sh $(SIGNOFF_ARGS)
 
 # Every CI step, with a closing count
 ci:

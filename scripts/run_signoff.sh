@@ -1,6 +1,7 @@
 #!/bin/bash
 # The whole sign-off from this checkout: layout and views, the sign-off command, then the
 # project's own checks of the targets that it does not measure. Keeps going after a failure.
+# Arguments go to the sign-off command (--record writes runs/signoff.csv).
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 final=build/haarlem_ce/final
@@ -26,7 +27,7 @@ step() {
 }
 
 step layout make layout views
-step signoff signoff run signoff/haarlem_ce.toml --out build/signoff/full
+step signoff signoff run signoff/haarlem_ce.toml --out build/signoff/full "$@"
 step scan-shift make scan-shift SCAN_NETLIST=$final/haarlem_ce.v
 step reset-check make x-check
 step clock-trees grep -qx 'clock trees: pass' build/haarlem_ce/reports/clock_final.txt
