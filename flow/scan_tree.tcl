@@ -29,12 +29,13 @@ proc centre {group} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-# A buffer at x, y driving the pins of a group on a new net; returns its input pin
+# A buffer at x, y driving the pins of a group on a new net; returns its input pin. The net
+# takes a name of its own, since a netlist cannot give a wire and a cell the same name.
 proc drive_group {master name x y group} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_output]
   [$inst findITerm Y] connect $net
   foreach item $group {
     set pin [lindex $item 2]
