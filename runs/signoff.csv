@@ -1,16 +1,16 @@
 name,figure,value
 haarlem_ce,bench_latency_cycles,136
 haarlem_ce,bench_symbol_cycles,27977
-haarlem_ce,cell_area_um2,11385.7
-haarlem_ce,core_area_um2,69072.5
-haarlem_ce,die_area_um2,70217.3
+haarlem_ce,cell_area_um2,11521.9
+haarlem_ce,core_area_um2,70861.4
+haarlem_ce,die_area_um2,72020.9
 haarlem_ce,excepted_endpoints,1236
 haarlem_ce,exceptions,20
-haarlem_ce,hold_slack_ns,0.009244
+haarlem_ce,hold_slack_ns,0.009461
 haarlem_ce,max_delays_ns,6.5
 haarlem_ce,period_ns,1
-haarlem_ce,power_mw,92.7188
-haarlem_ce,setup_slack_ns,0.048535
-haarlem_ce,synth_cells,51923
-haarlem_ce,timed_endpoints,71904
-haarlem_ce,wire_length_um,550831
+haarlem_ce,power_mw,92.1079
+haarlem_ce,setup_slack_ns,0.035711
+haarlem_ce,synth_cells,51878
+haarlem_ce,timed_endpoints,72920
+haarlem_ce,wire_length_um,552970
