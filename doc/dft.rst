@@ -4,7 +4,12 @@ Scan chains and their checks
 Every flop of Haarlem-CE is a scan flop. The layout flow swaps each plain
 flop for its ASAP7 scan twin after the floorplan (``flow/scan_swap.tcl``), with
 SE on ``scan_en``, and stitches the chains by location after the first global
-placement (``flow/scan_stitch.tcl``). The SRAMs are not on any chain.
+placement (``flow/scan_stitch.tcl``). The SRAMs are not on any chain. The
+scan-enable tree is then laid out by location (``flow/scan_tree.tcl``): at
+most 24 SE pins under a BUFx4f, levels of BUFx6f and BUFx12f above them, and a
+BUFx12f port buffer at the pin, which also drives the clock gates' test
+enable. Later repairs see the tree with both enables free, because sign-off
+measures its slew and load in both modes.
 
 Chains
 ------

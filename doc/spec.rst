@@ -313,8 +313,9 @@ Latency
 
 The block is built with TAPS = 9. Synthesis of the whole block gave 50,405
 cells at 8 taps and 52,275 at 9, and 9 comes nearest the planned 52,000
-(``runs/``). An odd count puts one more tap below the output carrier than
-above it, which the coefficient sets allow for.
+(``runs/``). After the second review of the plan the block synthesizes to
+51,878 cells (``runs/signoff_third.rst``). An odd count puts one more tap
+below the output carrier than above it, which the coefficient sets allow for.
 
 The filter needs values up to floor(TAPS / 2) pilot-bearing carriers above the
 output carrier, which is 24 * floor(TAPS / 2) carriers at Dx = 24 (96 at the

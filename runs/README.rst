@@ -90,3 +90,23 @@ in the file named in the first column.
      - 0
      - 0
      - 11,445
+   * - ``signoff_third.rst`` (first attempt)
+     - ``9b19551``
+     - GDS and whole sign-off, stopped at the routed netlist
+     - 64,266
+     - +35.7 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,522
+   * - ``signoff_third.rst``
+     - ``3c37dfe``
+     - GDS and whole sign-off, SIGNOFF PASS
+     - 64,266
+     - +35.7 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,522
