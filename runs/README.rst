@@ -110,3 +110,13 @@ in the file named in the first column.
      - 0
      - 0
      - 11,522
+   * - ``signoff_third.rst`` (release run)
+     - ``cb82c80``, fresh clone
+     - GDS and whole sign-off with ``--release``, SIGNOFF PASS
+     - 64,266
+     - +35.7 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,522
