@@ -96,7 +96,23 @@ The IR figure and power use the specification's 4 mW and 2.5 mW for the
 SRAMs, and the SRAMs have typical timing views only, so both and the SRAM
 paths' slack are estimates.
 
+Release run
+-----------
+
+A fresh clone of ``cb82c80`` (with the same RTL, constraints and flow as
+``3c37dfe``) ran ``make signoff SIGNOFF_ARGS=--release`` from an empty build
+folder, in 41 minutes. The layout rebuilt byte for byte (the synthesized
+netlist and the final DEF have the same SHA-256 as this run's), and the
+release bars passed:
+
+::
+
+  SIGNOFF PASS haarlem_ce: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+  PASS  record       17 of 17 items passed
+  signoff: 9 passed, 0 failed
+
 RTL freeze is declared again at ``5321b66``, the RTL of this run, and the
-outline W = 244.944 um joins the limits there. No whole sign-off with a
-different seed was run, and the hand-off views were checked only by the
+outline W = 244.944 um joins the limits there. No sign-off with another
+mutant seed was run, and the hand-off views were checked only by the
 project's agreement and pin-order checks.
