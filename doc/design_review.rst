@@ -106,7 +106,7 @@ named here is a run of the top-level testbench (``+test=NAME``).
 Second review
 -------------
 
-A second read of the plan, after the first sign-off, worked six more cases
+A second read of the plan, after the second sign-off, worked six more cases
 through it. Each held against the plan. Three were already handled by the
 specification as built, and a directed run now shows each of them. The other
 three changed the specification, the model and the RTL. ``test_model``
