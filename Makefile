@@ -20,6 +20,7 @@ include tools/dft.mk
 include flow/flow.mk
 include tools/views.mk
 include flow/views.mk
+include flow/handoff.mk
 
 # Vectors from the reference model
 vectors:

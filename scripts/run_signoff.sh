@@ -22,7 +22,7 @@ step() {
     failures+=("$name")
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|all passed|[0-9]+ failed)' \
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|all passed|[0-9]+ failed)' \
     "build/signoff/$name.log" | head -n 60
 }
 
@@ -36,6 +36,8 @@ step floorplan python3 scripts/check_floorplan.py $final/haarlem_ce.def --settin
 step views make check-views
 step slvt-share python3 scripts/slvt_share.py $final/haarlem_ce.v
 step routed-timing cat $final/haarlem_ce_timing.txt
+step abutment make check-abutment
+step handoff make handoff check-handoff
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
