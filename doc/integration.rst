@@ -1,0 +1,587 @@
+Haarlem-CE integration
+======================
+
+Haarlem-CE is the MISO pilot channel estimator of one DVB-T2 receive channel,
+an ASAP7 macro of about 52,000 cells and nine SRAMs that runs at 1.0 GHz. The
+demodulator places eight instances in one column, one for each receive
+channel, and puts each channel's synchronizer macro in the notch at the
+north-east corner of its instance. The FFT output enters the bottom instance
+on the carrier bus, and each instance hands the bus on to the one above
+through a single register. The instances therefore abut, and the bus needs no
+wiring of the chip between them. These notes give what the chip needs to
+place, connect, clock, power, reset and test the column. The behaviour at the
+ports is in the Haarlem-CE interface, and the arithmetic in the Haarlem-CE
+specification.
+
+Each figure below names where it comes from. *Third sign-off* is the third
+whole sign-off of the block at commit ``3c37dfe`` (run record Third whole
+sign-off), which passed. The outline, pins and power straps are set by the
+floorplan and power grid scripts, and were read from the LEF abstract built
+at commit ``0ecf3f6``, whose RTL, constraints and flow are those of
+``3c37dfe``. Entries marked *release run* are taken from the hand-off views of
+the release run.
+
+The column
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - outline (the LEF ``SIZE``)
+     - 244.944 x 294.030 um
+     - LEF
+   * - notch at the north-east corner
+     - 61.236 x 98.010 um, from (183.708, 196.020) um to the corner
+     - LEF
+   * - core margin
+     - 1.08 um inside every edge of the outline, the notch's edges included
+     - floorplan script
+   * - orientation
+     - N, the same for all eight instances
+     -
+   * - height of the column
+     - 8 x 294.030 = 2,352.240 um
+     - LEF
+
+The instances abut north to south with no gap. The ``cbus_out_*`` pins on the
+north edge of each lie on the ``cbus_in_*`` pins of the instance above, at the
+same x, on the same layer and with the same width, so abutment alone connects
+the bus. This holds only while every instance has the
+same orientation. Under MX the bus would run the wrong way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - pin shape
+     - centres
+   * - south
+     - ``cbus_in_*``, 64
+     - M5
+     - 0.024 um wide, 0.084 um into the block
+     - x = 86.364 to 95.436 um at a 0.144 um pitch, y = 0.042 um
+   * - north
+     - ``cbus_out_*``, 64
+     - M5
+     - 0.024 um wide, 0.084 um into the block
+     - the same x as the south pins, y = 293.988 um
+   * - east, below the notch
+     - ``est_*``, 67
+     - M4
+     - 0.024 um high, 0.084 um into the block
+     - y = 131.628 to 169.644 um at a 0.576 um pitch
+   * - west
+     - clocks, resets, APB and scan, 119
+     - M4
+     - 0.024 um high, 0.084 um into the block
+     - y = 27.132 to 95.100 um at a 0.576 um pitch (``clk`` at 47.292 um,
+       ``pclk`` at 48.444 um)
+
+The order along each edge is given in the Haarlem-CE interface, section Pin
+order. The bus pins sit in a band 10 um wide (x = 85.9 to 95.9 um) between
+the second and third columns of grid SRAMs, and the pin-order file of the
+views lists the centre and layer of every signal pin.
+
+At its die edges the block has no cell, wire or pin outside its outline
+(sign-off's routing check). Cells keep the 1.08 um core margin from every
+edge. Outside the carrier-bus band only the M9 supply straps reach the north
+or south edge, and a seam has more than 2.1 um of free space on every other
+layer. Inside the band the bus wires
+run up to the edges, on M3 to M5 at the north edge and on M4 to M7 at the
+south edge. The wires to the pins also run up to the west edge on M2 to M6,
+and to the east edge on M2 to M5.
+
+The notch lies outside the block's outline and holds no cell, pin, wire or
+obstruction of the block on any layer. The LEF abstract gives the bounding
+rectangle as its size and draws nothing in the notch, so the chip's router
+sees the notch open. The nearest shapes of the block are the M9 straps that
+end 1.0 um below the notch, and cells stay 1.08 um away. Both the views step
+(which stops if any LEF shape reaches into the notch) and the floorplan check
+of the final DEF hold the notch empty. Note that a placement check which
+compares bounding rectangles will report the synchronizer as overlapping the
+Haarlem-CE instance. That overlap is intended and has to be waived at the
+chip.
+
+The carrier-bus seam
+--------------------
+
+The specification allows 350 ps outside the block on each side of the carrier
+bus. In the column the path outside one instance is the inside path of its
+neighbour, so each instance keeps its own register-to-pin path
+(``cbus_out_*``) and pin-to-register path (``cbus_in_*``, setup included)
+within 350 ps, counted from the mean ``clk`` arrival at its registers. Its
+constraints therefore put 650 ps outside on both, and sign-off met them at
+every corner (third sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the 1.0 ns ``clk`` period
+     - budget
+     - source
+   * - lower instance, register to ``cbus_out_*``
+     - 350 ps
+     - constraints, met in the third sign-off
+   * - upper instance, ``cbus_in_*`` to register, setup included
+     - 350 ps
+     - constraints, met in the third sign-off
+   * - setup uncertainty and the difference between the two ``clk`` arrivals
+     - 300 ps
+     - the rest of the period
+
+The constraints give both ports 0 ps as their shortest outside delay, so
+sign-off shows hold across a seam only for clocks that arrive together. How
+much later the upper instance's ``clk`` may arrive depends on the lower
+instance's shortest clock-to-output against the upper instance's hold at
+``cbus_in_*``. Note also that the block's constraints load ``cbus_out_*``
+with 3 fF, while the pin of the instance above presents the ``cbus_in_*``
+capacitance of the Liberty model, so the arcs of the seam are read at that
+load.
+
+With t_lower and t_upper the ``clk`` arrivals at the pins of two neighbouring
+instances, the models bound the difference in both directions:
+
+- for setup at SS, t_lower - t_upper <= 1000 ps - 30 ps - (late
+  clock-to-output of ``cbus_out_*``) - (setup of ``cbus_in_*``)
+- for hold at FF, t_upper - t_lower <= (early clock-to-output of
+  ``cbus_out_*``) - (hold of ``cbus_in_*``) - 8 ps
+
+The 30 ps and 8 ps are the setup and hold uncertainty of ``clk``. Each term
+is the worst over the 64 bits and both edges, read with a 30 ps transition on
+``clk`` and the driving pin's own output transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - corner
+     - value
+     - source
+   * - clock-to-output of ``cbus_out_*``, late
+     - SS
+     - release run
+     - Liberty model
+   * - setup of ``cbus_in_*``
+     - SS
+     - release run
+     - Liberty model
+   * - bound on t_lower - t_upper
+     - SS
+     - release run
+     - from the two rows above
+   * - clock-to-output of ``cbus_out_*``, early
+     - FF
+     - release run
+     - Liberty model
+   * - hold of ``cbus_in_*``
+     - FF
+     - release run
+     - Liberty model
+   * - bound on t_upper - t_lower
+     - FF
+     - release run
+     - from the two rows above
+
+The chip must hold the ``clk`` arrivals of every two neighbouring instances
+within the window below, either one being the later. The project's abutment
+check (``make check-abutment``) times every bit of the seam from the LEF and
+the SS and FF models against this window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - value
+     - source
+   * - ``clk`` arrival window between neighbouring instances
+     - ±40 ps
+     - abutment check, release run
+   * - ``clk`` transition at the pin, as the arcs are read
+     - 30 ps
+     - abutment check
+
+At the ends of the column the chip's paths into the bottom instance's
+``cbus_in_*`` and out of the top instance's ``cbus_out_*`` have the 650 ps
+that the block's constraints leave outside, where the specification asked for
+350 ps.
+
+Clocks
+------
+
+``clk`` (1.0 ns) and ``pclk`` (10 ns) are asynchronous to each other and need
+no relation at the chip. Each instance's tree starts at its ``clk`` and
+``pclk`` pins, and the insertion delay below is what the chip's tree must
+allow for when it balances those pins against its other sinks. Insertion is
+the latest arrival at a register with the block's derates, and skew the
+spread of the registers' arrivals. The block's limits are 350 ps and 80 ps at
+SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion
+     - skew
+     - source
+   * - ``clk``
+     - SS
+     - 303.2 ps
+     - 38.7 ps
+     - third sign-off
+   * - ``pclk``
+     - SS
+     - 197.4 ps
+     - 9.0 ps
+     - third sign-off
+   * - ``clk``
+     - TT
+     - release run
+     - release run
+     - release run
+   * - ``pclk``
+     - TT
+     - release run
+     - release run
+     - release run
+   * - ``clk``
+     - FF
+     - release run
+     - release run
+     - release run
+   * - ``pclk``
+     - FF
+     - release run
+     - release run
+     - release run
+
+The Liberty models also carry the insertion at their corner, as the shortest
+and longest clock-tree path of the ``clk`` and ``pclk`` pins (without the
+derates), for a tree builder that reads macro insertion from Liberty. The
+nine SRAM clock pins are fed 25 to 50 ps ahead of the register mean (third
+sign-off). We built that lead into the tree to give the SRAM inputs their
+hold, and it stays inside the block. The chip sees only the ``clk`` pin.
+
+Power grid
+----------
+
+M1 rails and M2 followpins carry the rows, M5 and M6 straps run over the
+logic and the SRAMs, and sparse M7 straps link M6 to the M8 and M9 straps
+that carry the supply up to the block's pins. The pins are the M9 straps
+themselves. All instances have the same straps, so in the column they line up
+at the same x from one instance to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - M9 pins
+     - vertical straps 1.6 um wide, 21.6 um pitch for each net
+     - power grid script, LEF
+   * - ``VSS`` on M9
+     - 12 straps, centres at x = 5.08 + 21.6 n um (n = 0 to 11)
+     - LEF
+   * - ``VDD`` on M9
+     - 11 straps, centres at x = 8.28 + 21.6 n um (n = 0 to 10)
+     - LEF
+   * - extent of the M9 straps
+     - y = 0 to 294.030 um, edge to edge. The two ``VDD`` and three ``VSS``
+       straps east of x = 183.708 um run from the south edge to y =
+       195.020 um, 1.0 um below the notch
+     - LEF
+   * - M8 under them
+     - horizontal straps 1.6 um wide, ``VSS`` at y = 5.08 + 21.6 n um and
+       ``VDD`` at y = 8.28 + 21.6 n um (n = 0 to 13), obstructions in the
+       LEF and not pins
+     - power grid script, LEF
+
+The M9 straps run to the north and south edges, so in the column every strap
+meets the strap of the same net and width in the instance above and below.
+The five straps under the notch end below it. Their continuations in the
+instance above end at its south edge, across the synchronizer's notch, so
+the chip's grid has to reach those from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - power on the workload at TT (0.70 V, 25 C)
+     - 92.1 mW per instance, including 34.5 mW of specified SRAM power
+     - third sign-off
+   * - current at 0.70 V
+     - 132 mA per instance, 1.05 A for the column of eight
+     - 92.1 mW / 0.70 V
+   * - static IR-drop limit per rail
+     - 3% of the supply
+     - specification
+   * - block's own drop on ``VDD``
+     - 0.87% (6.1 mV)
+     - third sign-off
+   * - block's own drop on ``VSS``
+     - 0.77% (5.4 mV)
+     - third sign-off
+   * - left for the chip's grid, ``VDD`` / ``VSS``
+     - 2.13% (14.9 mV) / 2.23% (15.6 mV)
+     - 3% less the block's drop
+
+Sign-off takes power at the typical corner, 0.70 V and 25 C, from the
+``workload`` bench run on the routed netlist (sustained 32K extended MISO
+symbols with other channels' bursts between them, ``clk`` at 1.0 GHz). It
+then computes the block's static drop with its M9 pins held at the supply.
+The chip's own drop from its supply to those pins comes on top of the block's,
+so the chip's grid must stay within what is left at every instance.
+
+The estimate port and the latency
+---------------------------------
+
+The estimates leave on ``est_*`` at the east edge, below the notch, with
+450 ps of the ``clk`` period left for the path to the equalizer (the block
+keeps 550 ps). ``est_*`` is all zero in every cycle without an estimate, and
+the values carry the pilot boost of the pattern, which the equalizer removes
+(Haarlem-CE specification, section Pilot geometry).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - latency from ``cbus_in_*`` to ``est_*`` of one instance
+     - 136 ``clk`` cycles, in every pattern, FFT size, mode and traffic
+     - Haarlem-CE interface, section The estimate port, and the bench in all
+       twelve runs (third sign-off)
+   * - added by each instance below
+     - 1 ``clk`` cycle
+     - the feedthrough register
+
+A carrier that is on an instance's ``cbus_in_*`` at rising edge n of ``clk``
+has its estimate pair on that instance's ``est_*`` at edge n + 136. Since the
+bus gains one register per instance, the instance at position k of the column
+(k = 0 at the bottom) sees a carrier k cycles after the bottom one does. An
+equalizer that takes its carriers where they enter the column therefore needs
+a delay line of 136 + k cycles for the channel of the instance at k, for
+example 141 cycles for k = 5.
+
+Reset, configuration and coefficients
+-------------------------------------
+
+The resets, registers and coefficient words are given in the Haarlem-CE
+interface, sections Reset, Registers, Coefficient words and Where requests
+meet. The chip must sequence the following:
+
+1. Run ``clk`` and ``pclk`` while ``rst_n`` and ``presetn`` are low. Each
+   reset passes a two-flop synchronizer and acts on the registers
+   synchronously, so it takes effect only on edges of its clock. The reset
+   check held both low for 20 ``pclk`` cycles with both clocks running (Scan
+   chains and their checks, section Reset check).
+2. Release the two resets in either order. After ``rst_n`` the ``clk`` side
+   waits until the ``pclk`` side has sent ``CTRL`` and ``SHIFT`` again, and
+   after ``presetn`` the ``pclk`` side sends the defaults. Meanwhile an APB
+   transfer that needs the ``clk`` domain waits with ``apb_pready`` low, so
+   the APB fabric must accept wait states.
+3. Give each instance its own APB select. The eight instances are identical,
+   and only ``CTRL.CHANNEL`` tells them apart, so software writes each one's
+   channel number.
+4. Load the coefficients while the instance is disabled (``STATUS.RUNNING``
+   and ``STATUS.BUSY`` both 0), then write ``SHIFT``, then ``CTRL`` with the
+   channel and ENABLE. To load new coefficients later, clear ENABLE and wait
+   for BUSY to fall first.
+5. Load the coefficients again after every ``rst_n`` reset, because a
+   coefficient write that met the reset may have written its word once or
+   twice.
+6. Drive ``scan_en`` and ``test_mode`` to 0 in functional use.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 16 chains by location. Chains 0 to
+14 are clocked by ``clk`` and chain 15 by ``pclk``, and no chain crosses
+between the domains. The SRAMs are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+     - source
+   * - 0 to 14
+     - ``clk``
+     - release run
+     - release run
+     - chain file
+   * - 15
+     - ``pclk``
+     - release run
+     - release run
+     - chain file
+
+ASAP7 scan flops have only an inverted output, and QN drives the next SI
+directly. A flop at position p therefore holds ``scan_in`` inverted p times,
+and ``scan_out`` is true for a chain of even length and inverted for an odd
+one. The chain file ``build/haarlem_ce/scan_chains.tsv`` lists every flop
+with its chain, position, polarity and instance, and is the reference for
+pattern generation. The lengths move by a flop or so whenever placement
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - shift
+     - functional use
+   * - ``scan_en``, ``test_mode``
+     - both 1 for the whole shift
+     - both 0
+   * - ``clk``, ``pclk``
+     - 10 ns each (100 MHz)
+     - 1.0 ns and 10 ns
+   * - ``scan_in``, ``scan_out`` outside the block
+     - 5 ns of the 10 ns
+     - 500 ps for chains 0 to 14, 5 ns for chain 15
+   * - ``rst_n``, ``presetn``
+     - inactive, as in the scan shift check
+     - as in the reset sequence above
+
+While ``test_mode`` or ``scan_en`` is 1, all clock gates are open. One port
+buffer at the ``scan_en`` pin drives the SE pins of all flops and the test
+enable of the clock gates, through a tree built by location. Neither enable
+is timed in either mode. Timed against a 500 ps input budget at 1.0 GHz, the
+routed tree missed it by 240 ps (run record "Layout: scan-enable tree, port
+buffers and the outline for 54%"), so the tester has to let ``scan_en`` settle
+well before the next clock edge. A four-state gate-level run shows most
+``scan_out`` bits as X until traffic has loaded the last flops of their
+chains, which have no reset (Scan chains and their checks, section
+Results).
+
+Views
+-----
+
+``make views`` writes the views into ``build/haarlem_ce/views``, and the GDS
+lies in ``build/haarlem_ce/final``. ``make check-views`` holds each Liberty
+model to the routed block, the pin order to the interface and the notch of the
+final DEF to the floorplan. ``make handoff`` collects the views below into
+``build/haarlem_ce/handoff/``, with a manifest of their SHA-256 checksums. The
+netlist with supplies is not among them and stays in the views folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - serves
+   * - LEF abstract
+     - ``haarlem_ce.lef``
+     - floorplan, placement and routing of the chip
+   * - GDS
+     - ``haarlem_ce.gds``
+     - the chip's GDS, DRC and LVS. The nine SRAMs are empty cells named
+       ``fakeram7_256x256`` and ``fakeram_256x128``
+   * - gate netlist
+     - ``haarlem_ce.v``
+     - gate-level simulation, and timing with the SPEF
+   * - netlist with supplies
+     - ``haarlem_ce_physical.v``
+     - LVS, with taps, decaps and fillers
+   * - SPEF
+     - ``ss/haarlem_ce_ss.spef``, ``tt/...``, ``ff/...``
+     - timing of the netlist in context. The kit has one set of extraction
+       rules, so the three files are the same
+   * - SDC for each mode
+     - ``haarlem_ce_func.sdc``, ``haarlem_ce_shift.sdc`` for each corner
+     - the block's constraints as the timer read them, with each port delay
+       tied to a register near the mean clock arrival of that corner
+   * - Liberty
+     - ``ss/haarlem_ce_ss.lib`` (0.63 V, 100 C), ``tt/haarlem_ce_tt.lib``
+       (0.70 V, 25 C), ``ff/haarlem_ce_ff.lib`` (0.77 V, 0 C)
+     - chip timing with the block as one cell
+   * - pin order
+     - ``haarlem_ce_pin_order.tsv``
+     - edge, order, centre and layer of every signal pin
+
+The Liberty models come from the functional constraints without port drivers,
+because a model would otherwise count the driver into every arc. Their arcs
+already include the block's derates, so a chip derate on the model's arcs
+counts twice. In the third sign-off all 1,886 port arcs of each corner agreed
+with the routed block within 10 ps (worst 0.8 ps at SS). For a gate-level
+simulation, note that the kit's cell models cover the regular threshold
+flavour only, and that the SRAMs and the clock gate need models of their own
+(Scan chains and their checks, section Scan shift check).
+
+What rests on typical SRAM views
+--------------------------------
+
+Both SRAM macros have a typical view only, and sign-off takes their power
+from the specification, so the figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it was taken
+   * - SRAM paths at SS and FF
+     - the typical view with twice the cells' derate (0.90 early, 1.10 late)
+   * - hold into the SRAMs at FF
+     - the typical view's 50 ps of hold, met by the 25 to 50 ps clock lead
+   * - power, current and IR drop
+     - 4 mW for each grid SRAM and 2.5 mW for the coefficient SRAM, as the
+       specification gives them (34.5 mW of the 92.1 mW)
+   * - SRAM layout
+     - none, the GDS holds the SRAMs as empty cells
+
+Known departures
+----------------
+
+- A run of symbols cut to a few carriers each by errors or early starts,
+  packed into about 100 cycles, can overflow the filter's queue. The
+  estimates of those short symbols are then wrong while their index and
+  timing stay right (Haarlem-CE specification, section Frequency
+  interpolation).
+- A coefficient write that meets an ``rst_n`` reset may have written its word
+  once or twice (Haarlem-CE interface, section Where requests meet), hence
+  step 5 of the reset sequence.
+
+What was run and what was not
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - status
+   * - whole sign-off of one instance (timing of both modes at SS, TT and FF,
+       electrical, DRC, LVS, routing, power, IR drop, equivalence, gate-level
+       simulation)
+     - passed, third sign-off
+   * - Liberty agreement with the routed block, pin order, notch free in the
+       final DEF and the LEF
+     - passed, third sign-off
+   * - scan shift of the 16 chains of the routed netlist, four-state reset
+       check
+     - passed, third sign-off
+   * - abutment check on the LEF and the SS and FF models (bus pins, M9
+       straps, seam timing against the window)
+     - release run
+   * - DRC and LVS of two abutted instances
+     - not run
+   * - chip-level timing, with the models or the netlist and SPEF
+     - not run
+   * - DRC and LVS of the notch with the synchronizer in it
+     - not run
+   * - IR drop of the chip's grid with eight instances, dynamic drop and
+       current density
+     - not run
+   * - simulation of more than one instance
+     - not run
+   * - scan capture, pattern generation and SRAM test
+     - not run
