@@ -10,7 +10,7 @@ MODEL_FILES := $(wildcard tb/models/*.sv)
 MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem_ce.sv
 BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back
 
-.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case
+.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case contracts fault-proofs
 
 all: bench
 
@@ -53,3 +53,13 @@ check-clock-report-case: $(FLOW_BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/vectors
+
+# Unit contracts, checked by binding their checkers into the bench
+contracts: vectors
+	scripts/contract_runs.sh $(BUILD)/contracts $(BENCH_TESTS)
+
+# Faults that no test can see: proved equal to the RTL, and the proof seen failing on a fault
+# that changes a port
+fault-proofs:
+	scripts/fault_proof.sh $(BUILD)/fault_proofs free_buffer_fields equal
+	scripts/fault_proof.sh $(BUILD)/fault_proofs abort_reset_value differs

@@ -483,7 +483,10 @@ Where requests meet
        two cycles before its reset took hold may still have written the
        coefficient word (once or twice), so software reloads the coefficients
        after a ``rst_n`` reset. Other commands have no effect on the ``clk``
-       side.
+       side. A pulse too short for the ``pclk`` side to see lets the transfer
+       complete, and a STATUS read then returns a snapshot from before or
+       after the reset. Since a reset only empties the pipeline, BUSY reads 0
+       in either case when no symbol was open or in the pipeline.
    * - ``presetn`` during a handshake transfer
      - the transfer is abandoned; the ``clk`` side finishes or drops the
        command, and the ``pclk`` side then sends the default configuration

@@ -190,6 +190,14 @@ both entries invalid. Words past the first error of the symbol are neither
 read nor written. A P2 or frame closing symbol reads the grid and writes
 nothing.
 
+The grid engine reports itself busy to the time interpolator from the cycle
+after it takes a start of symbol or a lookup until every word
+it has read is dropped or handed to its SRAM for the write-back. A grid SRAM
+is enabled only in a cycle in which the engine is busy or was busy in the
+cycle before (the write-back itself). The time interpolator's busy level, and
+with it STATUS.BUSY, includes the engine's. A grid SRAM takes its address and write data only in
+cycles with its enable asserted, and at other times they may change freely.
+
 Time interpolation
 ------------------
 

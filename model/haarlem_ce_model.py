@@ -376,6 +376,7 @@ class Op:
     hi: int = 0
     running: bool = False
     check_slverr: bool = None
+    busy_only: bool = False
 
     @property
     def reg(self):
@@ -582,6 +583,10 @@ class HaarlemCE:
             op.dont_care = True
             op.mask = 0
             op.data = 0
+            # a reset only empties the pipeline, so BUSY of an idle datapath still reads 0
+            if op.code == OP_READ and reg == STATUS:
+                op.busy_only = True
+                self.status_reads.append(op)
             return
         for b, e in self.apb_reset_windows:
             if overlaps(op.lo, op.hi, b, e):
@@ -708,6 +713,10 @@ class HaarlemCE:
 
     def finish_reads(self):
         for op in self.status_reads:
+            if op.busy_only:
+                if self.busy_during(op.lo, op.hi) == 0:
+                    op.data, op.mask = 0, STATUS_BUSY
+                continue
             lo, hi = op.lo - STATUS_MARGIN, op.hi + STATUS_MARGIN
 
             # a transfer after a reset waits for the configuration to be sent
@@ -730,7 +739,7 @@ class HaarlemCE:
                 if 'noest' in changed:
                     mask &= ~STATUS_NOEST
                 busy = self.busy_during(op.lo, op.hi)
-                if 'reset' in changed or busy is None:
+                if busy is None or (busy and 'reset' in changed):
                     mask &= ~STATUS_BUSY
                 else:
                     op.data = (op.data & ~STATUS_BUSY) | busy << 3

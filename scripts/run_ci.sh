@@ -34,6 +34,7 @@ step clock-report-case make check-clock-report-case
 step scan-shift make scan-shift scan-shift-cases
 step reset-check make x-check x-check-cases
 step abutment-cases make check-abutment-cases
+step unit-faults make contracts fault-proofs
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

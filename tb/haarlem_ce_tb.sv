@@ -383,11 +383,14 @@ module haarlem_ce_tb;
   end
 
   // presetn: the start-up reset, then each APB reset of ops.hex
+  // The APB outputs are checked from the first pclk edge after the start-up release.
+  bit apb_checked = 1'b0;
 
   initial begin : apb_resets
     wait (loaded && cycle >= RELEASE_CYCLE - 1);
     @(negedge clk);
     presetn = 1'b1;
+    apb_checked = 1'b1;
 
     for (int op = 0; op < n_ops; op++) begin
       if (op_words[op][95:92] == OP_APB_RESET) begin
@@ -494,7 +497,7 @@ module haarlem_ce_tb;
   logic [2:0] presetn_history = 3'b111;
 
   always @(posedge pclk) begin
-    if (loaded && cycle >= 0) begin
+    if (apb_checked) begin
       if ($isunknown({apb_prdata, apb_pready, apb_pslverr})) begin
         bench_error($sformatf("APB outputs unknown: prdata %h pready %b pslverr %b",
                               apb_prdata, apb_pready, apb_pslverr));

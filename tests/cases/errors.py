@@ -164,3 +164,19 @@ def cut_windows(sc):
 
     sc.idle(600)
     sc.read_status(0x07, errors=16)
+
+    new_start_on_held_word(sc)
+
+
+# A start of symbol that cuts an open symbol while all three word buffers are held: the
+# word of the last carrier is dropped two cycles after the other two, and the new symbol
+# must not take it over. Whatever stays held would keep BUSY up once the bus is idle.
+def new_start_on_held_word(sc):
+    after_ops(sc)
+    good(sc, '1K', 4, 2)
+    burst = sc.symbol('1K', pp=4, put=False)
+    burst.cut(772, eos=False)
+    sc.put(burst)
+    good(sc, '1K', 4, 4)
+    sc.idle(600)
+    sc.read(STATUS, expect=0x04, mask=0x0C)

@@ -59,3 +59,15 @@ def build(sc):
 
     sc.idle(600)
     sc.read_status(0x06, errors=0)
+
+    # One-cycle rst_n pulses swept across a STATUS read of an idle channel. BUSY must read
+    # 0 whichever edge of the handshake the pulse meets, since a reset only empties the
+    # pipeline. A pulse between two pclk edges is never seen by the pclk side, so the clk
+    # side serves the request that is still up in its first cycles after the reset. The
+    # offsets run from before the request reaches the clk side to after it is answered.
+    sc.idle(800)
+    for offset in range(16, 40):
+        start = sc.now
+        sc.read(STATUS, at=start)
+        sc.clk_reset(1, at=start + offset)
+        sc.settle()
