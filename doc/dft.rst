@@ -27,20 +27,20 @@ layout and move by a flop or so whenever placement changes.
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
-     - 1,090
-     - true
-   * - 1 to 14
-     - ``clk``
-     - 1,091
+     - 1,117
      - inverted
+   * - 4, 9, 14
+     - ``clk``
+     - 1,118
+     - true
    * - 15
      - ``pclk``
      - 229
      - inverted
 
-That is 16,593 flops in all, 16,364 on ``clk`` and 229 on ``pclk``. The
+That is 16,987 flops in all, 16,758 on ``clk`` and 229 on ``pclk``. The
 ``clk`` flops are cut into 15 horizontal stripes of the die; each chain runs
 east through the lower half of its stripe and back west through the upper
 half, so both ends lie near the scan pins on the west edge. Every chain stays
@@ -75,7 +75,7 @@ The script reads the chain file and writes the inputs of the harness
 and for every shift the 16 ``scan_in`` bits. Each chain gets 24 zeros with a
 single one at position 2 plus its chain number, so that two swapped chains
 differ, and alternating bits after that. The run lasts twice the longest
-chain plus 32 shifts (2,214). The harness drives ``scan_in`` on the falling
+chain plus 32 shifts (2,268). The harness drives ``scan_in`` on the falling
 edge and records ``scan_out`` at each falling edge, that is after each shift.
 For a chain of length L the script then expects, after k shifts, bit k - L of
 its pattern, inverted where the chain inverts, for every k from L to the end:
@@ -136,7 +136,7 @@ write from the current design:
      - result
    * - ``make scan-shift-cases``
      - chain 3 skips its flop at position 500 (``make_bad_scan.py --fault bypass``)
-     - chain 3 fails and behaves as 1,090 flops with ``scan_out`` true; 15
+     - chain 3 fails and behaves as 1,116 flops with ``scan_out`` true; 15
        chains pass
    * - ``make scan-shift-cases``
      - ``scan_in[4]`` and ``scan_in[5]`` trade chains (``--fault swap``)
@@ -150,7 +150,7 @@ Each target passes only when every check in it fails.
 Results
 -------
 
-On the placed layout of 16,593 scan flops and about 52,000 cells:
+On the placed layout of 16,987 scan flops and about 52,000 cells:
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,23 @@ there until traffic does. The reset check is therefore run on the RTL
 and the synthesized netlist. A chain end on a flop with reset, or a
 ``scan_out`` gated by ``test_mode``, would make the stitched netlist pass as
 well.
+
+``scan_out`` in functional use
+------------------------------
+
+With ``scan_en`` and ``test_mode`` at 0, each ``scan_out`` bit shows the
+value of the last flop of its chain. A ``scan_out`` port drives nothing inside
+the block, so no other output depends on it, and the reset check shows the
+control outputs of the other interfaces known from the reset on (section Reset
+check). The ``scan_out`` bits themselves may be X in a four-state simulation
+and hold arbitrary values in silicon after power-up, and they toggle with the
+datapath during traffic.
+
+The chip should therefore treat ``scan_out`` as a test-only output. It may
+connect the 16 bits only to its scan path or test controller, and it must not
+use them as data in functional mode. Gate-level X checks at the chip should
+mask them outside test mode, or take them behind a gate on the chip's own
+test-mode signal.
 
 What they do not cover
 ----------------------
