@@ -35,7 +35,9 @@ if {![info exists ::without_port_drivers]} {
 }
 
 # Loads
-set_load 3 [get_ports cbus_out_*]
+# The load on the carrier-bus outputs is the cbus_in pin of the instance above, which the
+# Liberty models give as 7.9 to 18.0 fF (wire to its port buffer included).
+set_load 20 [get_ports cbus_out_*]
 set_load 5 [get_ports est_*]
 set_load 5 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_load 3 [get_ports scan_out*]

@@ -37,7 +37,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {apb_psel apb_pen
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_in*]
 
 # Loads
-set_load 3 [get_ports cbus_out_*]
+# The load on the carrier-bus outputs is the cbus_in pin of the instance above, which the
+# Liberty models give as 7.9 to 18.0 fF (wire to its port buffer included).
+set_load 20 [get_ports cbus_out_*]
 set_load 5 [get_ports est_*]
 set_load 5 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_load 3 [get_ports scan_out*]

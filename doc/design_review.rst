@@ -177,3 +177,37 @@ names a check in ``model/test_model.py``.
      - Fixed: the weight is capped at 1 (it was capped at 2), which no
        regular spacing reaches.
      - ``frame``; ``test_model`` extrapolation reach
+
+Column integration
+------------------
+
+Preparing the hand-off for a column of eight instances worked two more cases
+through the layout, the seam between two stacked instances. Both were faults
+of the implementation, not of the plan, and both changed the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R17
+     - medium
+     - Two instances stacked: every M9 strap ends 1.071 um inside the north
+       and south edges, so the straps of neighbours leave a 2.142 um gap and
+       the chip's grid has to bridge each one.
+     - Fixed: the M9 straps run to the die edges (those under the notch
+       still end below it).
+     - abutment check (``make check-abutment``), in ``make signoff``
+   * - R18
+     - low
+     - The constraints load ``cbus_out_*`` with 3 fF, but the pin of the
+       instance above presents 7.9 to 18.0 fF in the Liberty models, so the
+       block's own timing of its north edge assumes too light a load.
+     - Fixed: ``cbus_out_*`` is loaded with 20 fF in both modes and in the
+       sign-off configuration. The seam itself is timed at the model's pin
+       capacitance by the abutment check.
+     - sign-off timing of both modes, abutment check

@@ -34,6 +34,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 
+# The carrier bus drives the cbus_in pin of the instance above
+[[timing.port]]
+name = "cbus_out_*"
+load_ff = 20.0
+
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func"]
