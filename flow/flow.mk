@@ -178,6 +178,22 @@ $(FINAL_DEF) &: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/fill.odb
 $(REPORT_DIR)/clock_final.txt: $(FINAL_DEF) scripts/clock_report.tcl
 	$(call run_clock_report,$(FINAL_DIR)/haarlem_ce.odb,$@,$(FINAL_DIR)/haarlem_ce.spef)
 
+# Picture of the routed block
+.PHONY: picture-routed
+picture-routed: $(REPORT_DIR)/routed_small.jpg
+
+$(REPORT_DIR)/routed_small.jpg: $(FINAL_DEF) flow/picture_routed.tcl
+	rm -f $(REPORT_DIR)/routed.png $@
+	$(call run_picture_routed,$(LOG_DIR)/picture_routed.log)
+
+# The same at the typical and fast corners, for balancing the chip's tree
+.PHONY: clock-corners
+clock-corners: $(REPORT_DIR)/clock_final_tt.txt $(REPORT_DIR)/clock_final_ff.txt
+	cat $^
+
+$(REPORT_DIR)/clock_final_%.txt: $(FINAL_DEF) scripts/clock_report.tcl
+	CORNER=$* $(call run_clock_report,$(FINAL_DIR)/haarlem_ce.odb,$@,$(FINAL_DIR)/haarlem_ce.spef)
+
 # GDS: the final DEF streamed with the kit's cell layouts
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp FORCE
 	@$(call update_stamp,$@,$< scripts/merge_gds.py)

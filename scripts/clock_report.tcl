@@ -1,11 +1,17 @@
-# Clock trees of haarlem_ce at the slow corner: insertion delay and skew over the registers
-# of each clock, and the SRAM clock pins' offset from the register mean, with a verdict.
+# Clock trees of haarlem_ce at the slow corner (or CORNER): insertion delay and skew over
+# the registers of each clock, and the SRAM clock pins' offset from the register mean, with
+# a verdict against the limits, which the specification sets at SS.
 # Runs on a database or DEF after the tree:
-#   DATABASE=cts.odb SDC=func.sdc [SPEF=final.spef] REPORT=out.txt TOOL -exit clock_report.tcl
+#   DATABASE=cts.odb SDC=func.sdc [SPEF=final.spef] [CORNER=TT] REPORT=out.txt TOOL -exit clock_report.tcl
 # Without SPEF the wires are estimated from the placement. openroad reads the DEF only.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-foreach lib $liberty_files { read_liberty $lib }
+# Other corners take the same files with their corner's name; the SRAMs have one view
+set corner [expr {[info exists ::env(CORNER)] ? [string toupper $::env(CORNER)] : "SS"}]
+foreach lib $liberty_files {
+  if {![string match *fakeram* $lib]} { set lib [string map [list _SS_ _${corner}_] $lib] }
+  read_liberty $lib
+}
 if {[file extension $::env(DATABASE)] eq ".def"} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -64,7 +70,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $::env(REPORT) w]
-puts $report "Clock trees at SS, ps: registers' rising-edge arrivals, midway between early and late"
+puts $report "Clock trees at $corner, ps: registers' rising-edge arrivals, midway between early and late"
 puts $report "(skew), and the latest late arrival (insertion), against $tree_insertion_limit ps and $tree_skew_limit ps"
 puts $report ""
 puts $report "clock  registers      mean   insertion     skew   verdict"

@@ -31,6 +31,7 @@ step signoff signoff run signoff/haarlem_ce.toml --out build/signoff/full "$@"
 step scan-shift make scan-shift SCAN_NETLIST=$final/haarlem_ce.v
 step reset-check make x-check
 step clock-trees grep -qx 'clock trees: pass' build/haarlem_ce/reports/clock_final.txt
+step clock-corners make clock-corners
 step floorplan python3 scripts/check_floorplan.py $final/haarlem_ce.def --settings flow/settings.tcl \
   --chains build/haarlem_ce/scan_chains.tsv
 step views make check-views
