@@ -16,6 +16,8 @@ run_stage = RESULTS_DIR=$(FLOW_BUILD) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) \
 # the windowed session fills the heat maps and only the other can save an image
 run_picture = RESULTS_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
   $(PICTURE_TOOL) -no_splash -threads 4 -exit flow/picture.tcl > $(1) 2>&1
+run_picture_routed = RESULTS_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+  $(PICTURE_TOOL) -no_splash -threads 4 -exit flow/picture_routed.tcl > $(1) 2>&1
 run_heat_map = RESULTS_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
   $(PICTURE_TOOL) -no_splash -threads 4 -gui flow/congestion.tcl > $(1) 2>&1
 
