@@ -6,11 +6,11 @@ haarlem_ce,core_area_um2,70861.4
 haarlem_ce,die_area_um2,72020.9
 haarlem_ce,excepted_endpoints,1236
 haarlem_ce,exceptions,20
-haarlem_ce,hold_slack_ns,0.009461
+haarlem_ce,hold_slack_ns,0.009524
 haarlem_ce,max_delays_ns,6.5
 haarlem_ce,period_ns,1
 haarlem_ce,power_mw,92.1079
-haarlem_ce,setup_slack_ns,0.035711
+haarlem_ce,setup_slack_ns,0.0578
 haarlem_ce,synth_cells,51878
 haarlem_ce,timed_endpoints,72920
 haarlem_ce,wire_length_um,552970
