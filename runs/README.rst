@@ -120,3 +120,23 @@ in the file named in the first column.
      - 0
      - 0
      - 11,522
+   * - ``signoff_fourth.rst`` (before the column work)
+     - ``0ecf3f6``
+     - GDS and whole sign-off, SIGNOFF PASS
+     - 64,266
+     - +35.7 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,522
+   * - ``signoff_fourth.rst``
+     - ``6d22bf2``
+     - GDS and whole sign-off, SIGNOFF FAIL on the figure record only
+     - 63,823
+     - +57.8 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,517
