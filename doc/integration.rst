@@ -13,13 +13,11 @@ place, connect, clock, power, reset and test the column. The behaviour at the
 ports is in the Haarlem-CE interface, and the arithmetic in the Haarlem-CE
 specification.
 
-Each figure below names where it comes from. *Third sign-off* is the third
-whole sign-off of the block at commit ``3c37dfe`` (run record Third whole
-sign-off), which passed. The outline, pins and power straps are set by the
-floorplan and power grid scripts, and were read from the LEF abstract built
-at commit ``0ecf3f6``, whose RTL, constraints and flow are those of
-``3c37dfe``. Entries marked *release run* are taken from the hand-off views of
-the release run.
+Every figure below comes from the release run of version 1.0 (run record
+Release 1.0), a whole sign-off from a fresh clone that passed, and from the
+hand-off views it built, unless another source is named. The outline, pins
+and power straps are set by the floorplan and power grid scripts and were
+read from that run's LEF abstract.
 
 The column
 ----------
@@ -116,7 +114,7 @@ neighbour, so each instance keeps its own register-to-pin path
 (``cbus_out_*``) and pin-to-register path (``cbus_in_*``, setup included)
 within 350 ps, counted from the mean ``clk`` arrival at its registers. Its
 constraints therefore put 650 ps outside on both, and sign-off met them at
-every corner (third sign-off).
+every corner.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +124,10 @@ every corner (third sign-off).
      - source
    * - lower instance, register to ``cbus_out_*``
      - 350 ps
-     - constraints, met in the third sign-off
+     - constraints, met in sign-off
    * - upper instance, ``cbus_in_*`` to register, setup included
      - 350 ps
-     - constraints, met in the third sign-off
+     - constraints, met in sign-off
    * - setup uncertainty and the difference between the two ``clk`` arrivals
      - 300 ps
      - the rest of the period
@@ -138,10 +136,9 @@ The constraints give both ports 0 ps as their shortest outside delay, so
 sign-off shows hold across a seam only for clocks that arrive together. How
 much later the upper instance's ``clk`` may arrive depends on the lower
 instance's shortest clock-to-output against the upper instance's hold at
-``cbus_in_*``. Note also that the block's constraints load ``cbus_out_*``
-with 3 fF, while the pin of the instance above presents the ``cbus_in_*``
-capacitance of the Liberty model, so the arcs of the seam are read at that
-load.
+``cbus_in_*``. The block's constraints load ``cbus_out_*`` with 20 fF, the
+largest ``cbus_in_*`` pin capacitance of the models (7.9 to 18.0 fF) rounded
+up, and the seam is read at each pin's own capacitance.
 
 With t_lower and t_upper the ``clk`` arrivals at the pins of two neighbouring
 instances, the models bound the difference in both directions:
@@ -164,31 +161,33 @@ is the worst over the 64 bits and both edges, read with a 30 ps transition on
      - source
    * - clock-to-output of ``cbus_out_*``, late
      - SS
-     - release run
+     - 432.3 to 470.7 ps over the 64 bits
      - Liberty model
    * - setup of ``cbus_in_*``
      - SS
-     - release run
+     - -101.2 to -51.8 ps
      - Liberty model
    * - bound on t_lower - t_upper
      - SS
-     - release run
-     - from the two rows above
+     - 564.4 ps (``index[6]``: 462.3 ps and -56.7 ps)
+     - worst bit of the two rows above
    * - clock-to-output of ``cbus_out_*``, early
      - FF
-     - release run
+     - 258.6 to 278.4 ps
      - Liberty model
    * - hold of ``cbus_in_*``
      - FF
-     - release run
+     - 118.8 to 143.5 ps
      - Liberty model
    * - bound on t_upper - t_lower
      - FF
-     - release run
-     - from the two rows above
+     - 112.8 ps (``header[12]``: 262.1 ps and 141.3 ps)
+     - worst bit of the two rows above
 
-The chip must hold the ``clk`` arrivals of every two neighbouring instances
-within the window below, either one being the later. The project's abutment
+Both arcs include the block's own clock insertion, so the window is between
+the ``clk`` arrivals at the pins. Hold at FF binds, and we state the window
+with about 50 ps to spare. The chip must hold the ``clk`` arrivals of every
+two neighbouring instances within it, either one being the later. The project's abutment
 check (``make check-abutment``) times every bit of the seam from the LEF and
 the SS and FF models against this window.
 
@@ -199,11 +198,14 @@ the SS and FF models against this window.
      - value
      - source
    * - ``clk`` arrival window between neighbouring instances
-     - ±40 ps
-     - abutment check, release run
+     - ±60 ps
+     - largest window ±112.8 ps, abutment check
    * - ``clk`` transition at the pin, as the arcs are read
      - 30 ps
      - abutment check
+
+Within ±60 ps the check gives a worst setup slack of +504.4 ps at SS and a
+worst hold slack of +52.8 ps at FF.
 
 At the ends of the column the chip's paths into the bottom instance's
 ``cbus_in_*`` and out of the top instance's ``cbus_out_*`` have the 650 ps
@@ -226,46 +228,55 @@ SS.
 
    * - clock
      - corner
+     - register mean
      - insertion
      - skew
-     - source
+     - SRAM clock pins against the mean
    * - ``clk``
      - SS
-     - 303.2 ps
-     - 38.7 ps
-     - third sign-off
+     - 271.4 ps
+     - 316.8 ps
+     - 38.5 ps
+     - 35.4 to 49.1 ps early
    * - ``pclk``
      - SS
-     - 197.4 ps
-     - 9.0 ps
-     - third sign-off
+     - 178.4 ps
+     - 194.5 ps
+     - 8.2 ps
+     -
    * - ``clk``
      - TT
-     - release run
-     - release run
-     - release run
+     - 208.6 ps
+     - 246.9 ps
+     - 31.0 ps
+     - 18.9 to 30.9 ps early
    * - ``pclk``
      - TT
-     - release run
-     - release run
-     - release run
+     - 136.0 ps
+     - 148.9 ps
+     - 6.0 ps
+     -
    * - ``clk``
      - FF
-     - release run
-     - release run
-     - release run
+     - 174.9 ps
+     - 209.8 ps
+     - 32.0 ps
+     - 9.4 to 20.7 ps early
    * - ``pclk``
      - FF
-     - release run
-     - release run
-     - release run
+     - 113.0 ps
+     - 125.7 ps
+     - 8.0 ps
+     -
 
-The Liberty models also carry the insertion at their corner, as the shortest
-and longest clock-tree path of the ``clk`` and ``pclk`` pins (without the
-derates), for a tree builder that reads macro insertion from Liberty. The
-nine SRAM clock pins are fed 25 to 50 ps ahead of the register mean (third
-sign-off). We built that lead into the tree to give the SRAM inputs their
-hold, and it stays inside the block. The chip sees only the ``clk`` pin.
+The figures come from the clock report of the routed block at each corner
+(``make clock-corners`` for TT and FF), with the extracted wires. Balance the
+chip's tree to the register mean, since the port budgets and the Liberty
+arcs count from it. The Liberty models carry the same insertion at their
+corner as the shortest and longest clock-tree path of the ``clk`` and
+``pclk`` pins (without the derates), for a tree builder that reads macro
+insertion from Liberty. The SRAM clock pins run early on purpose, to give the
+SRAM inputs their hold, and that lead stays inside the block.
 
 Power grid
 ----------
@@ -315,22 +326,23 @@ the chip's grid has to reach those from above.
      - value
      - source
    * - power on the workload at TT (0.70 V, 25 C)
-     - 92.1 mW per instance, including 34.5 mW of specified SRAM power
-     - third sign-off
+     - 92.5 mW per instance, of which 60.0 mW are the nine SRAMs (their
+       Liberty power and the specification's 4 mW and 2.5 mW for each)
+     - sign-off
    * - current at 0.70 V
-     - 132 mA per instance, 1.05 A for the column of eight
-     - 92.1 mW / 0.70 V
+     - 132 mA per instance, 1.06 A for the column of eight
+     - 92.5 mW / 0.70 V
    * - static IR-drop limit per rail
      - 3% of the supply
      - specification
    * - block's own drop on ``VDD``
-     - 0.87% (6.1 mV)
-     - third sign-off
+     - 0.90% (6.3 mV)
+     - sign-off
    * - block's own drop on ``VSS``
      - 0.77% (5.4 mV)
-     - third sign-off
+     - sign-off
    * - left for the chip's grid, ``VDD`` / ``VSS``
-     - 2.13% (14.9 mV) / 2.23% (15.6 mV)
+     - 2.10% (14.7 mV) / 2.23% (15.6 mV)
      - 3% less the block's drop
 
 Sign-off takes power at the typical corner, 0.70 V and 25 C, from the
@@ -358,7 +370,7 @@ the values carry the pilot boost of the pattern, which the equalizer removes
    * - latency from ``cbus_in_*`` to ``est_*`` of one instance
      - 136 ``clk`` cycles, in every pattern, FFT size, mode and traffic
      - Haarlem-CE interface, section The estimate port, and the bench in all
-       twelve runs (third sign-off)
+       twelve runs
    * - added by each instance below
      - 1 ``clk`` cycle
      - the feedthrough register
@@ -415,15 +427,20 @@ between the domains. The SRAMs are on no chain.
      - flops each
      - ``scan_out`` against ``scan_in``
      - source
-   * - 0 to 14
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
-     - release run
-     - release run
+     - 1,117
+     - inverted
+     - chain file
+   * - 4, 9, 14
+     - ``clk``
+     - 1,118
+     - true
      - chain file
    * - 15
      - ``pclk``
-     - release run
-     - release run
+     - 229
+     - inverted
      - chain file
 
 ASAP7 scan flops have only an inverted output, and QN drives the next SI
@@ -471,8 +488,9 @@ Views
 lies in ``build/haarlem_ce/final``. ``make check-views`` holds each Liberty
 model to the routed block, the pin order to the interface and the notch of the
 final DEF to the floorplan. ``make handoff`` collects the views below into
-``build/haarlem_ce/handoff/``, with a manifest of their SHA-256 checksums. The
-netlist with supplies is not among them and stays in the views folder.
+``build/haarlem_ce/handoff/``, with a manifest (``MANIFEST.tsv``) that gives
+the release, the commit and each file's size and SHA-256 checksum, and
+``make check-handoff`` checks a folder against it.
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +530,8 @@ netlist with supplies is not among them and stays in the views folder.
 The Liberty models come from the functional constraints without port drivers,
 because a model would otherwise count the driver into every arc. Their arcs
 already include the block's derates, so a chip derate on the model's arcs
-counts twice. In the third sign-off all 1,886 port arcs of each corner agreed
-with the routed block within 10 ps (worst 0.8 ps at SS). For a gate-level
+counts twice. All 1,886 port arcs of each corner agreed with the routed block
+within 10 ps (worst 0.8 ps at SS, 0.7 ps at TT, 0.6 ps at FF). For a gate-level
 simulation, note that the kit's cell models cover the regular threshold
 flavour only, and that the SRAMs and the clock gate need models of their own
 (Scan chains and their checks, section Scan shift check).
@@ -562,17 +580,19 @@ What was run and what was not
    * - whole sign-off of one instance (timing of both modes at SS, TT and FF,
        electrical, DRC, LVS, routing, power, IR drop, equivalence, gate-level
        simulation)
-     - passed, third sign-off
+     - passed, release run
    * - Liberty agreement with the routed block, pin order, notch free in the
        final DEF and the LEF
-     - passed, third sign-off
+     - passed, release run
    * - scan shift of the 16 chains of the routed netlist, four-state reset
        check
-     - passed, third sign-off
+     - passed, release run
    * - abutment check on the LEF and the SS and FF models (bus pins, M9
        straps, seam timing against the window)
-     - release run
-   * - DRC and LVS of two abutted instances
+     - passed, release run
+   * - hand-off folder against its manifest (``make handoff check-handoff``)
+     - passed, release run
+   * - DRC and LVS of two abutted instances, or of the M9 seam
      - not run
    * - chip-level timing, with the models or the netlist and SPEF
      - not run
