@@ -5,7 +5,7 @@ HANDOFF_DIR = $(FLOW_BUILD)/handoff
 INTEGRATION_NOTES ?= doc/integration.rst
 ABUTMENT_REPORT = $(REPORT_DIR)/abutment.txt
 
-.PHONY: check-abutment check-abutment-cases handoff check-handoff
+.PHONY: check-abutment check-abutment-cases handoff check-handoff check-handoff-cases
 
 # Abutment
 # Pins and straps from the abstract, the carrier bus from the slow model for setup and the fast
@@ -62,3 +62,17 @@ handoff: views gds $(HANDOFF_FILES)
 
 check-handoff:
 	$(PYTHON) scripts/handoff.py check $(HANDOFF_DIR) --release $(RELEASE_VERSION)
+
+# The check must pass a folder as collected and fail one with a byte changed
+HANDOFF_CASES_OUT ?= $(FLOW_BUILD)/handoff_cases
+check-handoff-cases:
+	rm -rf $(HANDOFF_CASES_OUT)
+	$(PYTHON) scripts/handoff.py collect $(ABUTMENT_CASES)/good.lef $(ABUTMENT_CASES)/good_ss.lib \
+	  --release $(RELEASE_VERSION) --out $(HANDOFF_CASES_OUT)/good
+	$(PYTHON) scripts/handoff.py check $(HANDOFF_CASES_OUT)/good --release $(RELEASE_VERSION)
+	cp -r $(HANDOFF_CASES_OUT)/good $(HANDOFF_CASES_OUT)/changed
+	printf 'X' | dd of=$(HANDOFF_CASES_OUT)/changed/good.lef bs=1 seek=100 conv=notrunc status=none
+	! $(PYTHON) scripts/handoff.py check $(HANDOFF_CASES_OUT)/changed --release $(RELEASE_VERSION) \
+	  > $(HANDOFF_CASES_OUT)/changed.txt
+	cat $(HANDOFF_CASES_OUT)/changed.txt
+	grep -qx 'FAIL  good.lef differs from its SHA-256 in the manifest' $(HANDOFF_CASES_OUT)/changed.txt

@@ -33,7 +33,7 @@ step floorplan make check-floorplan check-floorplan-cases
 step clock-report-case make check-clock-report-case
 step scan-shift make scan-shift scan-shift-cases
 step reset-check make x-check x-check-cases
-step abutment-cases make check-abutment-cases
+step abutment-cases make check-abutment-cases check-handoff-cases
 step unit-faults make contracts fault-proofs
 
 if [ ${#failures[@]} -gt 0 ]; then
