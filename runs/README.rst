@@ -140,3 +140,13 @@ in the file named in the first column.
      - 0
      - 0
      - 11,517
+   * - ``release_1_0.rst``
+     - ``dee6c23``, fresh clone
+     - GDS and whole sign-off with ``--release``, SIGNOFF PASS, hand-off
+     - 63,823
+     - +57.8 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,517
