@@ -211,3 +211,83 @@ of the implementation, not of the plan, and both changed the flow.
        sign-off configuration. The seam itself is timed at the model's pin
        capacitance by the abutment check.
      - sign-off timing of both modes, abutment check
+
+Release 1.1
+-----------
+
+The release 1.0 block sent wrong estimates with ``est_error`` clear after an
+overflow of the filter queue. Release 1.1 fixes that as an ECO on the routed
+1.0 block. Its plan was read once more by one reviewer who had the
+requirements, the released project and the plan, and five faults were shown.
+The rows below give them, after the departure itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E0
+     - high
+     - Release 1.0: PP1 1K, a full symbol followed by one-carrier symbols back
+       to back. The queue drops q = 260, 261, 263 and 264 of the full symbol,
+       its later windows read shifted values, and carriers from 768 on leave
+       wrong with ``est_error`` clear. The equalizer cannot tell them from
+       good estimates.
+     - Fixed in 1.1 (RTL patch): the window keeps the tag of the last dropped
+       value and flags its symbol from the next value it takes, and
+       ``STATUS.OVERFLOW`` shows every drop. The queue keeps its size.
+     - ``errors`` (fails on the 1.0 RTL at carrier 768, passes on 1.1)
+   * - E1
+     - high
+     - The same case: carriers whose own window holds no dropped value are
+       wrong too, because every later value sits one place early. Flagging
+       the windows that lost a value leaves them unflagged, and flagging
+       every estimate of a symbol in which the queue overflowed misses the
+       owner, whose first carriers left before the drop.
+     - From the first carrier whose window needs a dropped value to the end
+       of that symbol, every estimate is zero with ``est_error``
+       (specification, Filter queue and overflow).
+     - ``errors`` (46 such carriers flagged); ``test_model`` drop flags the
+       rest of its symbol, errors case flags the owner
+   * - E2
+     - high
+     - A start pops 5 values from the head of 7. A push one cycle later, with
+       nothing popped, drops a value with only 40 entries held. A model of
+       "the oldest is dropped when 44 are held" keeps it.
+     - The specification states the head, the body, the refill and the
+       condition (push, body full, nothing popped), and the model replays
+       them cycle by cycle. The dropped value is the queue's oldest, the first
+       of the head.
+     - ``errors`` (drop with 3 + 37 held); ``test_model`` drop right after a
+       start
+   * - E3
+     - high
+     - An ECO configuration that keeps the 1.0 design file makes sign-off
+       compare the ECO'd netlist with the 1.0 RTL, and runs the 1.0 bench on
+       the 1.0 RTL, so the new case never meets the patched RTL.
+     - The ECO has its own design file that names the patched copy's RTL,
+       bench and vectors. Synthesis of the patched copy serves only the
+       equivalence check, and CI builds the copy and runs its checks.
+     - sign-off of the ECO configuration (bench, coverage, mutants, ``rtl``,
+       ``equiv``)
+   * - E4
+     - medium
+     - A flag register on the window's gated leaves misses drops, which
+       happen only in cycles that pop nothing. A new register of the APB
+       side stitched into the nearest chain may join the ``pclk`` chain.
+     - The new registers sit on the leaves of the same clock gate as in the
+       synthesis of the patched copy (the interpolator's own gate, not the
+       window's), and each joins the nearest chain of its own clock.
+     - sign-off ``equiv``; scan shift check on the ECO's netlist
+   * - E5
+     - medium
+     - A spare cell listed as a pending item turns a release run into a
+       failure, and the utilization has about 0.2 point left (54.8% routed
+       against 54% within one point).
+     - No spare is listed as pending. The change, its repair and the spares
+       share the 0.2 point.
+     - release run; floorplan check on the ECO's layout

@@ -124,7 +124,9 @@ All ports are sampled or driven on the rising edge of their clock.
      - clk
      - east
      - the symbol had an error at or before this carrier, or one that cut off
-       this carrier's filter window, and the values are zero
+       this carrier's filter window, or (from release 1.1) the filter queue
+       dropped a value that this or an earlier window of the symbol needs, and
+       the values are zero
    * - ``est_index``
      - out
      - 15
@@ -300,6 +302,19 @@ open until a carrier of ours with ``cbus_in_eos`` or ``cbus_in_sos``
 arrives. Normal estimates resume at the next accepted symbol. Each symbol
 with an error adds one to ``ERRCNT`` and sets ``STATUS.ERROR``.
 
+From release 1.1 an overflow of the filter queue flags estimates as well. A
+run of symbols cut to a few carriers each, packed closer than the latency, can
+make the queue drop a value. From the first carrier whose filter window needs
+the dropped value to the end of that symbol, estimates leave as zero with
+``est_error`` set, and earlier carriers of the symbol keep their normal
+estimates. Which values are dropped depends on the cycle timing of the
+traffic, and the specification gives the rule (Frequency interpolation,
+Filter queue and overflow). A flagged estimate never differs from the
+filter's exact output with ``est_error`` clear, so the equalizer can hold its
+previous estimate wherever the flag is set. Every drop sets
+``STATUS.OVERFLOW``. It does not add to ``ERRCNT``, which counts symbol errors
+at the input only, and in release 1.0 nothing showed an overflow.
+
 The estimate port
 -----------------
 
@@ -377,8 +392,9 @@ the ``clk`` domain in reset, such a transfer ends in its access cycle with
      - RW1C
      - clk
      - 0
-     - bit 0 ERROR, bit 1 NOEST (sticky, write 1 to clear); bit 2 RUNNING,
-       bit 3 BUSY, bit 4 RELOAD (read only)
+     - bit 0 ERROR, bit 1 NOEST, bit 5 OVERFLOW (sticky, write 1 to clear;
+       OVERFLOW from release 1.1); bit 2 RUNNING, bit 3 BUSY, bit 4 RELOAD
+       (read only)
    * - 0x00C
      - ``ERRCNT``
      - RO
@@ -424,11 +440,13 @@ goes through the handshake. A read returns a snapshot taken while the
 handshake was in the ``clk`` domain. ERROR is set when a symbol error is
 counted. NOEST is set when the time interpolator gives a zero estimate because
 no stored estimate is valid, or the only one is provisional (a first estimate
-after the grid was invalidated, see the specification). RUNNING is the ``clk`` copy of ENABLE. BUSY is 1
+after the grid was invalidated, see the specification). OVERFLOW (from release
+1.1) is set by the clock edge at which the filter queue drops a value. RUNNING is the ``clk`` copy of ENABLE. BUSY is 1
 while an accepted symbol is open or any of its estimates or grid writes is
 still in the pipeline. RELOAD is 1 from a ``rst_n`` reset until the ``pclk``
-side has sent the configuration again. A write of 1 to ERROR or NOEST clears
-it, unless the same cycle sets it again, in which case it stays set. Writes to
+side has sent the configuration again. A write of 1 to ERROR, NOEST or
+OVERFLOW clears it, unless the same cycle sets it again, in which case it
+stays set. Writes to
 ``ERRCNT`` and ``ID`` are ignored and end normally.
 
 ``COEF_CMD`` reaches the coefficient SRAM through the handshake. It is
@@ -473,7 +491,7 @@ Where requests meet
    * - ENABLE cleared between symbols, with no further start of symbol
      - RUNNING is 0 once the write completes, and BUSY falls when the last
        estimate has left, so ``COEF_CMD`` is then accepted
-   * - a write of 1 to ERROR or NOEST in the cycle that sets it
+   * - a write of 1 to ERROR, NOEST or OVERFLOW in the cycle that sets it
      - the bit stays set
    * - a symbol error while ``ERRCNT`` is 65,535
      - the count stays at 65,535

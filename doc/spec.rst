@@ -308,13 +308,72 @@ The filter keeps the rotated values of the symbols in flight in a queue of
 8 * floor(TAPS / 2) + 12 entries. Ordinary traffic, including symbols that
 follow each other with no gap, needs at most 8 * floor(TAPS / 2) + 4. A run of
 symbols cut to a few carriers each by errors or early starts, packed into
-about 100 cycles, can overflow it. The oldest values are then dropped and the
-estimates of those short symbols are wrong, while their index and timing stay
-right, and the first symbol after the run is exact again. Their error flags
-can differ from the model too, because a window that lost values to the
-overflow reads as cut off by an error. This is
-a known departure from the model. An exact queue would need
-24 * floor(TAPS / 2) + 10 entries, which costs 6,000 to 10,000 more cells.
+about 100 cycles, can overflow it. An exact queue would need
+24 * floor(TAPS / 2) + 10 entries, which costs 6,000 to 10,000 more cells, so
+the queue keeps its size and an overflow is flagged instead.
+
+Filter queue and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 no estimate leaves with ``est_error`` clear unless it equals
+the filter output above. Release 1.0 could send wrong estimates with the flag
+clear after an overflow. The queue is worked through here cycle by cycle,
+because which values it drops depends on the timing of the traffic, and the
+model does the same.
+
+The queue holds one entry for each pilot-bearing carrier q = 0 to Q_avail of
+an accepted symbol, in arrival order, each with the tag of its symbol. Its
+first HEAD = floor(TAPS / 2) + 3 entries (7 at TAPS = 9) form the *head*,
+which the window reads. The rest form the *body* of
+7 * floor(TAPS / 2) + 9 entries (37), which moves its oldest entry into the
+head once a cycle while the head has room. For a carrier of ours on
+``cbus_in_*`` at rising edge n of ``clk``, its value enters the body at edge
+n + 24 and its window works at edge n + 130, which is the start for the first
+carrier of a symbol and an advance for every later pilot-bearing carrier
+before the error. Tags compare modulo 512, and an entry is older than tag T
+when (T - tag) mod 512 lies between 1 and 255. At each edge, with the state
+before it:
+
+1. The window pops entries from the head. A start pops the entries of the new
+   symbol that lead the head, up to floor(TAPS / 2) + 1 of them, or a single
+   entry when the head starts with one older than the new symbol. It is
+   *missing* a value when fewer than floor(TAPS / 2) + 1 entries of the symbol
+   lead the head. An
+   advance pops the first entry when it belongs to the window's symbol, and is
+   missing a value when it does not. An edge with neither pops one entry older
+   than the window's symbol, if the head starts with one.
+2. When a value enters, the body holds 37 entries and the window pops nothing,
+   the queue drops its oldest entry, which is the first of the head. The head
+   moves up by one and the body refills it. This is the only way a value is
+   lost. It can drop a value with fewer than 44 entries held, for example
+   right after a start has popped 5 values and left 3 in the head.
+3. Let D be the tag of the last dropped value. A start or advance has *lost*
+   a value when D equals the tag of its symbol. D is forgotten at a start whose
+   symbol is newer than D, and never earlier, because a drop can belong to a
+   symbol that the window has not reached yet.
+
+The window becomes *flagged* at a start or advance that misses or loses a
+value, when p + floor(TAPS / 2) <= P_last for the carrier p that it serves,
+and stays flagged until the next start. Every carrier that passes the window
+while it is flagged leaves zero with ``est_error``, like one after an error,
+so the flag runs to the end of the symbol.
+Without drops, a missing value is exactly the case min(p + floor(TAPS / 2),
+P_last) > Q_avail above, so the rule adds nothing to ordinary traffic.
+
+Each drop takes the oldest value, which is the next that its symbol's window
+would read. Every later value of that symbol then sits one place early, so the
+first window that would need the dropped value and all later windows of the
+symbol are wrong, even those whose own taps hold no dropped value. The flag
+therefore starts at the first carrier whose window needs a dropped value and
+runs to the end of its symbol. Earlier carriers of the same symbol, which left
+before the drop, stay exact. In the bench's errors run a full PP1 1K symbol
+is followed by one-carrier symbols back to back. Their values fill the body
+while the full symbol's window still reads, so the queue drops q = 260, 261,
+263 and 264 of the full symbol. Carriers 0 to 767 leave exact, and carriers
+768 to 852 (p = 256 on, the first window that needs q = 260) leave flagged.
+Of those, 46 have windows whose own taps hold no dropped value, and without
+the rule they would have left wrong with the flag clear. Every drop also sets
+``STATUS.OVERFLOW`` (``doc/interface.rst``).
 
 Latency
 -------
