@@ -21,6 +21,8 @@ include flow/flow.mk
 include tools/views.mk
 include flow/views.mk
 include flow/handoff.mk
+include tools/eco.mk
+include eco/eco.mk
 
 # Vectors from the reference model
 vectors:

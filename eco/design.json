@@ -1,0 +1,102 @@
+{
+ "top": "haarlem_ce",
+ "files": [
+  "build/eco/src/rtl/haarlem_ce_pkg.sv",
+  "build/eco/src/rtl/apb_clk_side.sv",
+  "build/eco/src/rtl/apb_pclk_side.sv",
+  "build/eco/src/rtl/apb_registers.sv",
+  "build/eco/src/rtl/carrier_feedthrough.sv",
+  "build/eco/src/rtl/clock_gate.sv",
+  "build/eco/src/rtl/coef_sram.sv",
+  "build/eco/src/rtl/complex_rotator.sv",
+  "build/eco/src/rtl/frequency_interpolator.sv",
+  "build/eco/src/rtl/grid_buffer.sv",
+  "build/eco/src/rtl/grid_engine.sv",
+  "build/eco/src/rtl/grid_sram.sv",
+  "build/eco/src/rtl/haarlem_ce.sv",
+  "build/eco/src/rtl/miso_separator.sv",
+  "build/eco/src/rtl/phasor_cordic.sv",
+  "build/eco/src/rtl/pilot_locator.sv",
+  "build/eco/src/rtl/pilot_queue.sv",
+  "build/eco/src/rtl/reset_sync.sv",
+  "build/eco/src/rtl/sync_cell.sv",
+  "build/eco/src/rtl/tap_window.sv",
+  "build/eco/src/rtl/time_interpolator.sv",
+  "build/eco/src/rtl/window_filter.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "haarlem_ce_tb",
+  "files": [
+   "build/eco/src/tb/haarlem_ce_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "build/eco/src/build/vectors"
+  ],
+  "seconds": 20,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload +vectors=build/eco/src/build/vectors",
+   "+test=sizes +vectors=build/eco/src/build/vectors",
+   "+test=patterns +vectors=build/eco/src/build/vectors",
+   "+test=miso_siso +vectors=build/eco/src/build/vectors",
+   "+test=reset_clk +vectors=build/eco/src/build/vectors",
+   "+test=reset_apb +vectors=build/eco/src/build/vectors",
+   "+test=coef_apb +vectors=build/eco/src/build/vectors",
+   "+test=header +vectors=build/eco/src/build/vectors",
+   "+test=errors +vectors=build/eco/src/build/vectors",
+   "+test=frame +vectors=build/eco/src/build/vectors",
+   "+test=shift +vectors=build/eco/src/build/vectors",
+   "+test=back_to_back +vectors=build/eco/src/build/vectors"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "build/eco/src/model/haarlem_ce_model.py",
+ "macros": [
+  "fakeram7_256x256",
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/settings.tcl",
+  "sdc": [
+   "constraints/haarlem_ce_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_symbol_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Mode detection, synchronization, and channel estimation for DVB-T OFDM receiver",
+   "Frequency-domain interpolation-based channel estimation in pilot-aided OFDM systems"
+  ]
+ }
+}
