@@ -36,9 +36,10 @@ bench: $(addprefix bench-,$(BENCH_TESTS))
 
 sim: $(addprefix sim-,$(BENCH_TESTS))
 
-# Sign-off groups that need only the sources
-signoff-ci: vectors
+# Sign-off groups that need only the sources, for release 1.0 and for the patched copy of 1.1
+signoff-ci: vectors eco-vectors
 	signoff run signoff/haarlem_ce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/haarlem_ce_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 # The whole sign-off from this checkout, with the project's own checks
 signoff: vectors

@@ -53,6 +53,45 @@ with no gate between. A flop at position p therefore holds ``scan_in``
 inverted p times, and ``scan_out`` is ``scan_in`` inverted once per flop of
 the chain: true where the length is even, inverted where it is odd.
 
+Release 1.1
+-----------
+
+The release 1.1 ECO adds 11 flops to the ``clk`` domain (the tag and valid
+bit of the last value that the filter queue dropped, and ``STATUS.OVERFLOW``).
+``eco/scan_insert.tcl`` puts each one into the chain of the nearest ``clk``
+flop, right after it, with that flop's scan enable, and writes the chain file
+of 1.1 (``build/haarlem_ce_eco/scan_chains.tsv``). No flop of 1.0 moves to
+another chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops in 1.0
+     - flops in 1.1
+     - ``scan_out`` against ``scan_in`` in 1.1
+   * - 5
+     - 1,117
+     - 1,126 (nine tag flops)
+     - true
+   * - 6
+     - 1,117
+     - 1,118 (valid bit)
+     - true
+   * - 8
+     - 1,117
+     - 1,118 (``STATUS.OVERFLOW``)
+     - true
+
+Every other chain is as in 1.0, so 1.1 has 16,998 flops on chains. The
+chip's test program must use the chain file of the release that it tests,
+since chains 5, 6 and 8 change length and polarity.
+
+The spare flops of 1.1 (``SDFHx1`` in each spare cluster, see the
+integration notes) are on no chain. Their D, SI, SE and CLK are tied low, so
+they never toggle, and a later metal fix that uses one also has to stitch it
+into a chain or leave it out of the test program.
+
 Shift mode
 ----------
 

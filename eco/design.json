@@ -56,23 +56,23 @@
   ],
   "inc": [],
   "data": [
-   "build/eco/src/build/vectors"
+   "build/eco/vectors"
   ],
   "seconds": 20,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +vectors=build/eco/src/build/vectors",
-   "+test=sizes +vectors=build/eco/src/build/vectors",
-   "+test=patterns +vectors=build/eco/src/build/vectors",
-   "+test=miso_siso +vectors=build/eco/src/build/vectors",
-   "+test=reset_clk +vectors=build/eco/src/build/vectors",
-   "+test=reset_apb +vectors=build/eco/src/build/vectors",
-   "+test=coef_apb +vectors=build/eco/src/build/vectors",
-   "+test=header +vectors=build/eco/src/build/vectors",
-   "+test=errors +vectors=build/eco/src/build/vectors",
-   "+test=frame +vectors=build/eco/src/build/vectors",
-   "+test=shift +vectors=build/eco/src/build/vectors",
-   "+test=back_to_back +vectors=build/eco/src/build/vectors"
+   "+test=workload +vectors=build/eco/vectors",
+   "+test=sizes +vectors=build/eco/vectors",
+   "+test=patterns +vectors=build/eco/vectors",
+   "+test=miso_siso +vectors=build/eco/vectors",
+   "+test=reset_clk +vectors=build/eco/vectors",
+   "+test=reset_apb +vectors=build/eco/vectors",
+   "+test=coef_apb +vectors=build/eco/vectors",
+   "+test=header +vectors=build/eco/vectors",
+   "+test=errors +vectors=build/eco/vectors",
+   "+test=frame +vectors=build/eco/vectors",
+   "+test=shift +vectors=build/eco/vectors",
+   "+test=back_to_back +vectors=build/eco/vectors"
   ]
  },
  "spec": "doc/spec.rst",

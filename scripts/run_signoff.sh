@@ -22,7 +22,7 @@ step() {
     failures+=("$name")
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|all passed|[0-9]+ failed)' \
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|all passed|[0-9]+ failed)' \
     "build/signoff/$name.log" | head -n 60
 }
 
@@ -39,6 +39,21 @@ step slvt-share python3 scripts/slvt_share.py $final/haarlem_ce.v
 step routed-timing cat $final/haarlem_ce_timing.txt
 step abutment make check-abutment
 step handoff make handoff check-handoff
+
+# Release 1.1: the ECO on the 1.0 block, with the same checks
+eco=build/haarlem_ce_eco/final
+step eco-layout make eco-views
+step eco-signoff signoff run signoff/haarlem_ce_eco.toml --out build/signoff/eco "$@"
+step eco-scan-shift make eco-scan-shift
+step eco-reset-check make eco-reset-check
+step eco-clock-trees grep -qx 'clock trees: pass' build/haarlem_ce_eco/reports/clock_final.txt
+step eco-clock-corners make eco-clock-corners
+step eco-floorplan make eco-floorplan
+step eco-views make eco-check-views
+step eco-slvt-share python3 scripts/slvt_share.py $eco/haarlem_ce.v
+step eco-routed-timing cat $eco/haarlem_ce_timing.txt
+step eco-abutment make eco-abutment
+step eco-handoff make eco-handoff
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

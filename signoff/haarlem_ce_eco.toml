@@ -1,0 +1,104 @@
+# Sign-off configuration of release 1.1: the functional ECO on the routed 1.0 block, judged
+# on the patched copy's RTL, bench and vectors
+include = "signoff/haarlem_ce.limits.toml"
+design = "eco/design.json"
+
+# The synthesis of the patched copy, from which the change was taken
+[files]
+synth = "build/haarlem_ce_eco/synth/haarlem_ce.v"
+def = "build/haarlem_ce_eco/final/haarlem_ce.def"
+gds = "build/haarlem_ce_eco/final/haarlem_ce.gds"
+
+# The released block is the start: its pins, pin order and outline stay, and no start cell moves
+[frozen]
+start = "build/haarlem_ce/final/haarlem_ce.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+# Gates of the old cones of the changed registers that drive nothing after the change
+except = ["_061685_", "_061863_", "_061864_", "_091943_", "_093041_", "_093042_", "_093043_"]
+reason = "release 1.1 is a functional ECO on the routed 1.0 block, which the chip has already placed; the seven cells removed are the old logic of the changed registers, left without loads by the change and taken out"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/haarlem_ce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/haarlem_ce_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# Port drivers and loads, and the ports that the specification gives no budget
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+
+# The carrier bus drives the cbus_in pin of the instance above
+[[timing.port]]
+name = "cbus_out_*"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# APB byte addresses are word-aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so byte-address bits 1:0 are ignored as the interface states"
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.stage"]
+reason = "presetn enters the pclk domain through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.stage", "u_registers.u_pclk_side.u_clk_reset_sync.meta"]
+reason = "rst_n enters the clk domain through its reset synchronizer, and the pclk side through a two-flop synchronizer that tells it the clk domain is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_pclk_side.request", "u_registers.u_clk_side.acknowledge", "u_registers.u_clk_side.reload"]
+reason = "request and acknowledge of the four-phase handshake, and the reload request after rst_n, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_pclk_side.request_command", "u_registers.u_pclk_side.request_data", "u_registers.u_pclk_side.coef_data"]
+reason = "the pclk side holds command, data and coefficient word while the request is up, and the clk side takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_clk_side.answer_word", "u_registers.u_clk_side.answer_coef", "u_registers.u_clk_side.answer_error"]
+reason = "the clk side holds its answer while the acknowledge is up, and the pclk side takes it only after the synchronized acknowledge"
