@@ -212,6 +212,19 @@ set record [open $out_dir/eco_cells.txt w]
 foreach inst $eco_new_cells { puts $record [$inst getName] }
 close $record
 
+# Where the spare clusters ended up, for the next change
+set record [open $report_dir/eco_spares.txt w]
+puts $record "cluster\tx_um\ty_um\tcells"
+foreach inst $spares {
+  if {![string match *_tie [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set cluster [string range [$inst getName] 0 end-4]
+  set count [llength [lsearch -all -glob [lmap cell $spares {$cell getName}] ${cluster}_*]]
+  set micron [$eco_block getDbUnitsPerMicron]
+  puts $record [format "%s\t%.1f\t%.1f\t%d" $cluster [expr {double($x) / $micron}] [expr {double($y) / $micron}] $count]
+}
+close $record
+
 # Scan: each new register goes into the chain of its clock after the nearest register of it
 source [file join [file dirname [info script]] scan_insert.tcl]
 scan_insert $eco_block $::env(START_CHAINS) $out_dir/scan_chains.tsv $eco_new_registers $summary

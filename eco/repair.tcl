@@ -30,9 +30,11 @@ set_routing_layers -signal $signal_layers -clock $tree_layers
 set added [dict create]
 foreach name [split [string trim [exec cat $out_dir/eco_cells.txt]] "\n"] { dict set added $name 1 }
 set held {}
+set held_places {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $added [$inst getName]] || [[$inst getMaster] isBlock]} continue
   lappend held $inst
+  lappend held_places [$inst getLocation]
   $inst setDoNotTouch 1
 }
 
@@ -96,11 +98,18 @@ if {$limits_before == 0 && $setup_before >= 0 && $hold_before >= 0} {
   if {[worst max] < 0} { repair_timing -setup -skip_last_gasp }
   if {[worst min] < 0} { repair_timing -hold -hold_margin $extracted_hold_margin }
   set_dont_use $slvt_cells
+  # Buffer insertion legalizes locally and can shift a held neighbour by a site: it goes back
   set statuses {}
-  foreach inst $held {
+  set put_back 0
+  foreach inst $held place $held_places {
+    if {[$inst getLocation] ne $place} {
+      $inst setLocation {*}$place
+      incr put_back
+    }
     lappend statuses [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
+  puts $summary "released cells shifted by the repair and put back: $put_back"
   detailed_placement
   foreach inst $held status $statuses {
     $inst setPlacementStatus $status

@@ -42,7 +42,7 @@ proc scan_insert {block start_record record new_registers summary} {
       [[[$before findITerm SE] getNet] getName] [[[$inst findITerm QN] getNet] getName]
     dict set chains $chain [linsert $names [expr {$index + 1}] [$inst getName]]
     puts $summary [format "scan: %s into chain %d after %s (%.1f um)" [$inst getName] $chain \
-      [$before getName] [expr {$best_distance / 1000.0}]]
+      [$before getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
 
   set file [open $record w]

@@ -17,14 +17,16 @@ proc place_spares {block db summary} {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       # a margin of 5 um around each SRAM keeps its pin channel free
-      lappend keep_out [list [expr {[$box xMin] - 5000}] [expr {[$box yMin] - 5000}] \
-        [expr {[$box xMax] + 5000}] [expr {[$box yMax] + 5000}]]
+      set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+      lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set micron [$block getDbUnitsPerMicron]
   set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
   set created {}
   set clusters 0
@@ -67,6 +69,6 @@ proc place_spares {block db summary} {
     }
   }
   puts $summary [format "spares: %d clusters of %d cells and a tie cell, %d cells, %.2f um2" $clusters \
-    [llength $::spare_cluster] [llength $created] [expr {$area / 1e6}]]
+    [llength $::spare_cluster] [llength $created] [expr {$area / double($micron * $micron)}]]
   return $created
 }
