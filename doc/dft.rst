@@ -70,22 +70,26 @@ another chain.
      - flops in 1.0
      - flops in 1.1
      - ``scan_out`` against ``scan_in`` in 1.1
+   * - 4
+     - 1,118
+     - 1,119 (one tag flop)
+     - inverted
    * - 5
      - 1,117
-     - 1,126 (nine tag flops)
-     - true
+     - 1,125 (eight tag flops)
+     - inverted
    * - 6
      - 1,117
      - 1,118 (valid bit)
      - true
-   * - 8
+   * - 7
      - 1,117
      - 1,118 (``STATUS.OVERFLOW``)
      - true
 
 Every other chain is as in 1.0, so 1.1 has 16,998 flops on chains. The
 chip's test program must use the chain file of the release that it tests,
-since chains 5, 6 and 8 change length and polarity.
+since chains 4 to 7 change length, and 4, 6 and 7 also change polarity.
 
 The spare flops of 1.1 (``SDFHx1`` in each spare cluster, see the
 integration notes) are on no chain. Their D, SI, SE and CLK are tied low, so

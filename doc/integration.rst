@@ -19,6 +19,69 @@ hand-off views it built, unless another source is named. The outline, pins
 and power straps are set by the floorplan and power grid scripts and were
 read from that run's LEF abstract.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed 1.0 block. It fixes the one functional
+departure that could reach the equalizer unflagged, an overflow of the
+filter queue, and adds spare cells for a later metal fix. Every cell of 1.0
+keeps its place, and the pins, pin order, outline and power grid are those
+of 1.0. The table gives what the chip sees change. Figures of 1.1 come from
+its release run (run record Release 1.1), and every other figure in these
+notes still holds for 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``est_error``
+     - set from a symbol error on, and where an error cut off a window
+     - also from the first carrier whose filter window needs a value that
+       the queue dropped, to the end of that symbol (interface, The estimate
+       port); no estimate leaves wrong with the flag clear
+   * - ``STATUS``
+     - bits 0 to 4
+     - bit 5 OVERFLOW, set by every drop, write 1 to clear
+   * - scan chains
+     - as in the Scan section below
+     - chains 4 to 7 are longer by 1, 8, 1 and 1 flops, and 4, 6 and 7
+       change polarity (DFT note, Release 1.1); use the chain file of 1.1
+   * - cells
+     - 63,823 routed
+     - 64,489 routed: 673 added (363 for the change, 11 of them registers,
+       228 spare cells and 82 hold buffers of the repair) and 7 gates of 1.0
+       taken out
+   * - setup at SS, hold at FF
+     - +57.8 ps, +9.5 ps
+     - +57.0 ps, +9.6 ps
+   * - ``clk`` insertion and skew at SS, TT, FF
+     - 316.8 / 38.5, 246.9 / 31.0, 209.8 / 32.0 ps
+     - 317.1 / 38.5, 247.1 / 31.0, 210.0 / 31.9 ps
+   * - power and static IR drop
+     - 92.5 mW; 0.90% VDD, 0.77% VSS
+     - 92.6 mW; 0.90% VDD, 0.77% VSS
+   * - Liberty agreement
+     - 1,886 arcs per corner, worst 0.8 ps
+     - 1,886 arcs per corner, worst 0.8 ps
+   * - carrier-bus seam
+     - window ±60 ps, largest ±112.8 ps
+     - unchanged, largest ±112.8 ps
+   * - hand-off folder
+     - ``build/haarlem_ce/handoff``, release 1.0
+     - ``build/haarlem_ce_eco/handoff``, release 1.1
+
+The spare cells sit in 19 clusters on a grid of about 41 by 42 um over the
+logic, clear of the SRAMs and their pin channels and of the notch. Each
+cluster holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one each of
+``AOI22x1``, ``AO22x1``, ``OAI21x1`` and ``XNOR2x1``, one ``SDFHx1`` and a
+``TIELOx1`` that ties every input low, clock pins included. Outputs are open,
+no spare is on a scan chain, and the cells are named ``spare_ROW_COLUMN_*``.
+All 228 take 26.9 um2, 0.04 point of utilization. One cluster is enough for
+a fix of a few gates and a register made in metal alone, such as the one the
+coefficient write that meets an ``rst_n`` reset would need.
+
 The column
 ----------
 
@@ -560,11 +623,12 @@ from the specification, so the figures below are estimates.
 Known departures
 ----------------
 
-- A run of symbols cut to a few carriers each by errors or early starts,
-  packed into about 100 cycles, can overflow the filter's queue. The
-  estimates of those short symbols are then wrong while their index and
-  timing stay right (Haarlem-CE specification, section Frequency
-  interpolation).
+- In release 1.0, a run of symbols cut to a few carriers each by errors or
+  early starts, packed into about 100 cycles, can overflow the filter's
+  queue, and estimates then leave wrong, some with ``est_error`` clear.
+  Release 1.1 flags every such estimate (Haarlem-CE specification, section
+  Filter queue and overflow); the queue keeps its size, so the flagged
+  estimates are zero.
 - A coefficient write that meets an ``rst_n`` reset may have written its word
   once or twice (Haarlem-CE interface, section Where requests meet), hence
   step 5 of the reset sequence.

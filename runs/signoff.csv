@@ -14,3 +14,18 @@ haarlem_ce,setup_slack_ns,0.0578
 haarlem_ce,synth_cells,51878
 haarlem_ce,timed_endpoints,72920
 haarlem_ce,wire_length_um,552970
+haarlem_ce_eco,bench_latency_cycles,136
+haarlem_ce_eco,bench_symbol_cycles,27977
+haarlem_ce_eco,cell_area_um2,11588.1
+haarlem_ce_eco,core_area_um2,70861.4
+haarlem_ce_eco,die_area_um2,72020.9
+haarlem_ce_eco,excepted_endpoints,1236
+haarlem_ce_eco,exceptions,20
+haarlem_ce_eco,hold_slack_ns,0.009569
+haarlem_ce_eco,max_delays_ns,6.5
+haarlem_ce_eco,period_ns,1
+haarlem_ce_eco,power_mw,92.5819
+haarlem_ce_eco,setup_slack_ns,0.056988
+haarlem_ce_eco,synth_cells,52402
+haarlem_ce_eco,timed_endpoints,72964
+haarlem_ce_eco,wire_length_um,557449
