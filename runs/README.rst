@@ -150,3 +150,14 @@ in the file named in the first column.
      - 0
      - 0
      - 11,517
+   * - ``eco_1_1.rst`` (recorded run of the ECO)
+     - ``5914a87``
+     - release 1.1 ECO on the routed 1.0 block, GDS and whole sign-off of
+       ``haarlem_ce_eco``, SIGNOFF PASS
+     - 64,489
+     - +57.0 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588
