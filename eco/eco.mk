@@ -66,6 +66,20 @@ $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/eco_synth.stamp $(SYNTH_NETLIST)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# Start: the routed 1.0 block that make builds, shown to be the released one by the checksums
+# of its hand-off views against the manifest of release 1.0
+ECO_START_MANIFEST = eco/release_1_0_manifest.tsv
+ECO_START_CHECK = $(ECO_BUILD)/start_check.txt
+
+$(ECO_START_CHECK): $(ECO_START_MANIFEST) $(HANDOFF_DIR)/MANIFEST.tsv eco/start_check.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff.py check $(HANDOFF_DIR) --release $(RELEASE_VERSION)
+	$(PYTHON) eco/start_check.py $(ECO_START_MANIFEST) $(HANDOFF_DIR)/MANIFEST.tsv > $@.part; \
+	  status=$$?; cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
+
+$(HANDOFF_DIR)/MANIFEST.tsv: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_MODELS) $(PIN_ORDER)
+	$(MAKE) handoff
+
 # Netlist change: the new logic of the patched synthesis against the frozen one, named as the
 # routed 1.0 block names its nets
 ECO_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -120,20 +134,6 @@ $(ECO_BUILD)/fill.odb: $(ECO_BUILD)/eco_fill.stamp $(ECO_BUILD)/eco.odb
 eco-change: $(ECO_CHANGE)
 eco-route: $(ECO_BUILD)/route.odb
 eco-fill: $(ECO_BUILD)/fill.odb
-
-# Start: the routed 1.0 block that make builds, shown to be the released one by the checksums
-# of its hand-off views against the manifest of release 1.0
-ECO_START_MANIFEST = eco/release_1_0_manifest.tsv
-ECO_START_CHECK = $(ECO_BUILD)/start_check.txt
-
-$(ECO_START_CHECK): $(ECO_START_MANIFEST) $(HANDOFF_DIR)/MANIFEST.tsv eco/start_check.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/handoff.py check $(HANDOFF_DIR) --release $(RELEASE_VERSION)
-	$(PYTHON) eco/start_check.py $(ECO_START_MANIFEST) $(HANDOFF_DIR)/MANIFEST.tsv > $@.part; \
-	  status=$$?; cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
-
-$(HANDOFF_DIR)/MANIFEST.tsv: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_MODELS) $(PIN_ORDER)
-	$(MAKE) handoff
 
 # The check must fail on a manifest with one digit changed
 ECO_CASES_OUT ?= $(ECO_BUILD)/start_cases
