@@ -42,7 +42,7 @@ signoff-ci: vectors eco-vectors
 	signoff run signoff/haarlem_ce_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 # The whole sign-off from this checkout, with the project's own checks
-signoff: vectors
+signoff: vectors eco-vectors
 	scripts/run_signoff.sh $(SIGNOFF_ARGS)
 
 # Every CI step, with a closing count
