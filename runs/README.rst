@@ -161,3 +161,14 @@ in the file named in the first column.
      - 0
      - 0
      - 11,588
+   * - ``release_1_1.rst``
+     - ``2660ca2``, fresh clone
+     - 1.0 rebuilt and the 1.1 ECO, GDS and whole sign-off of both with
+       ``--release``, SIGNOFF PASS twice, hand-off of 1.1
+     - 64,489
+     - +57.0 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588
