@@ -188,3 +188,11 @@ What went unchecked
   the kit has no antenna rules.
 - Two mutants survive in the 1.0 configuration's count (``tests/cases/mutants``);
   the draw on the patched copy caught 30 of 30 and 18 of 20.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of ``7b4cad3`` (the
+release commit with this record): 12 of 12 steps passed in 951 s. Its
+sign-off step, which now runs lock, design, bench, coverage and mutants of
+both configurations after building the patched copy, took 567 s.
