@@ -470,9 +470,14 @@ meet. The chip must sequence the following:
    and ``STATUS.BUSY`` both 0), then write ``SHIFT``, then ``CTRL`` with the
    channel and ENABLE. To load new coefficients later, clear ENABLE and wait
    for BUSY to fall first.
-5. Load the coefficients again after every ``rst_n`` reset, because a
-   coefficient write that met the reset may have written its word once or
-   twice.
+5. With releases 1.0 and 1.1, load the coefficients again after every
+   ``rst_n`` reset, because a coefficient write that met the reset may have
+   written its word once or twice. From release 1.2 no reload is needed after
+   ``rst_n``: repeat any ``COEF_CMD`` that ended with ``apb_pslverr``, since
+   it changed nothing (Haarlem-CE interface, section Handshake transfers and
+   resets). A coefficient load cut by ``presetn`` is repeated from its start
+   in every release, because ``COEF_ADDR`` returns to 0 and the cut transfer
+   gets no response.
 6. Drive ``scan_en`` and ``test_mode`` to 0 in functional use.
 
 Scan
@@ -629,9 +634,11 @@ Known departures
   Release 1.1 flags every such estimate (Haarlem-CE specification, section
   Filter queue and overflow); the queue keeps its size, so the flagged
   estimates are zero.
-- A coefficient write that meets an ``rst_n`` reset may have written its word
-  once or twice (Haarlem-CE interface, section Where requests meet), hence
-  step 5 of the reset sequence.
+- In releases 1.0 and 1.1, a coefficient write that meets an ``rst_n`` reset
+  may have written its word once or twice, and a refused ``COEF_CMD`` whose
+  answer the reset clears ends normally with the SRAM untouched (Haarlem-CE
+  interface, section Where requests meet), hence step 5 of the reset
+  sequence. Release 1.2 fixes both.
 
 What was run and what was not
 -----------------------------

@@ -360,11 +360,13 @@ Addresses are byte offsets on ``apb_paddr``. Transfers follow APB with
 completes in its access cycle. A transfer that needs the ``clk`` domain holds
 ``apb_pready`` low until a request and acknowledge handshake with the ``clk``
 side completes, usually within eight ``pclk`` cycles. Apart from the
-``COEF_CMD`` case under Where requests meet, a transfer that ends with
-``apb_pslverr`` never changes a register. Bits outside the
-defined fields read as 0 and are not stored. While ``rst_n`` holds
-the ``clk`` domain in reset, such a transfer ends in its access cycle with
-``apb_pslverr`` and has no effect.
+``COEF_CMD`` case of release 1.0 and 1.1 under Where requests meet, a
+transfer that ends with ``apb_pslverr`` never changes a register. Bits
+outside the defined fields read as 0 and are not stored. While the ``pclk``
+side sees ``rst_n`` holding the ``clk`` domain in reset, such a transfer ends
+in its access cycle with ``apb_pslverr`` and has no effect. From release 1.2,
+a transfer that was already sent to the ``clk`` side when the reset came ends
+on that side's answer instead, as Handshake transfers and resets gives.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +455,10 @@ stays set. Writes to
 accepted only while the datapath is disabled, that is RUNNING and BUSY are
 both 0. Otherwise it ends with ``apb_pslverr``. An accepted command
 increments ``COEF_ADDR`` by one, modulo 256. A read command loads the word
-into ``COEF_DATA0`` to ``COEF_DATA3``. A read of ``COEF_CMD`` is answered at
+into ``COEF_DATA0`` to ``COEF_DATA3``. From release 1.2 a ``COEF_CMD``
+transfer ends normally exactly when its command was carried out, also when
+``rst_n`` meets it, and with ``apb_pslverr`` exactly when it changed neither
+the SRAM, ``COEF_ADDR`` nor ``COEF_DATA``. A read of ``COEF_CMD`` is answered at
 once with 0. The filter reads the SRAM every cycle
 of a symbol, so the two never meet.
 
@@ -495,19 +500,29 @@ Where requests meet
      - the bit stays set
    * - a symbol error while ``ERRCNT`` is 65,535
      - the count stays at 65,535
-   * - ``rst_n`` during a handshake transfer
+   * - ``rst_n`` during a handshake transfer, releases 1.0 and 1.1
      - the transfer ends with ``apb_pslverr`` once the ``pclk`` side sees
        the reset. A ``COEF_CMD`` write that reached the ``clk`` side in the
        two cycles before its reset took hold may still have written the
        coefficient word (once or twice), so software reloads the coefficients
-       after a ``rst_n`` reset. Other commands have no effect on the ``clk``
-       side. A pulse too short for the ``pclk`` side to see lets the transfer
-       complete, and a STATUS read then returns a snapshot from before or
-       after the reset. Since a reset only empties the pipeline, BUSY reads 0
-       in either case when no symbol was open or in the pipeline.
+       after a ``rst_n`` reset. A ``COEF_CMD`` that was refused and
+       acknowledged, when the reset clears the answer before the ``pclk``
+       side takes it, ends normally and advances ``COEF_ADDR`` with the SRAM
+       untouched. Other commands have no effect on the ``clk`` side. A pulse
+       too short for the ``pclk`` side to see lets the transfer complete, and
+       a STATUS read then returns a snapshot from before or after the reset.
+       Since a reset only empties the pipeline, BUSY reads 0 in either case
+       when no symbol was open or in the pipeline.
+   * - ``rst_n`` during a handshake transfer, from release 1.2
+     - the outcome follows Handshake transfers and resets: the transfer ends
+       on the ``clk`` side's answer, normally exactly when its command was
+       carried out. Software repeats a command that ended with
+       ``apb_pslverr`` and needs no coefficient reload after ``rst_n``
    * - ``presetn`` during a handshake transfer
      - the transfer is abandoned; the ``clk`` side finishes or drops the
-       command, and the ``pclk`` side then sends the default configuration
+       command, and the ``pclk`` side then sends the default configuration.
+       From release 1.2 the rule is stated under Handshake transfers and
+       resets
    * - an APB transfer in the first ``pclk`` cycle after ``presetn`` ends
      - it waits, with ``apb_pready`` low, until the default configuration has
        been sent, then completes
@@ -522,6 +537,92 @@ Where requests meet
      - both are processed; each gets its estimates at ``LATENCY``
    * - the last carrier's estimate and the next symbol's first carrier
      - independent; there is no minimum gap between symbols
+
+Handshake transfers and resets
+------------------------------
+
+This section holds from release 1.2. Edges are counted in each clock. The
+``clk`` domain is in reset at ``clk`` edge c when ``rst_n`` was low at edge
+c - 2, because the reset synchronizer has two stages. The ``pclk`` side sees
+``rst_n`` through a two-stage synchronizer of its own, so its decision at
+``pclk`` edge j follows ``rst_n`` as sampled at edge j - 2. A pulse of one
+``clk`` cycle (``rst_n`` low at one ``clk`` edge) resets the ``clk`` domain
+for one edge and is seen by the ``pclk`` side only when a ``pclk`` edge
+falls inside it. ``presetn`` acts alike on ``pclk`` edges.
+
+The ``pclk`` side sends a transfer that needs the ``clk`` domain at an edge
+of its access phase, when no configuration push is in progress and it sees
+``rst_n`` high. If it sees ``rst_n`` low at that edge the transfer ends
+there with ``apb_pslverr`` and has no effect. The request reaches the ``clk``
+side through two stages, so that side first sees it at edge E, the third
+``clk`` edge after the request rises. What then happens depends on the first
+edge at or after E at which the ``clk`` domain is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first edge in reset
+     - ``COEF_CMD`` write
+     - ``COEF_CMD`` read
+     - ``CTRL``, ``SHIFT``, ``STATUS``, ``ERRCNT``
+   * - E
+     - refused
+     - refused
+     - refused
+   * - E + 1
+     - refused
+     - refused
+     - carried out
+   * - E + 2
+     - carried out
+     - refused
+     - carried out
+   * - E + 3 or later, or none
+     - carried out
+     - carried out
+     - carried out
+
+A ``COEF_CMD`` while RUNNING or BUSY is refused at E + 1 whatever the reset.
+A write that is carried out writes the SRAM word at edge E + 2, and a read
+that is carried out captures the word at edge E + 3. A ``CTRL`` or ``SHIFT``
+write carried out at a reset edge is kept by the ``pclk`` side and reaches
+the ``clk`` side with the reload after the reset, and a ``STATUS`` or
+``ERRCNT`` read returns the snapshot of edge E + 1.
+
+The ``clk`` side answers by raising its acknowledge. Out of reset it does so
+at E + 2 for a refused ``COEF_CMD`` and for the other commands, and at
+E + 4 for a ``COEF_CMD`` carried out. In reset it answers at once, at the
+first reset edge at or after E. The answer says whether the command was
+carried out. Once given it holds through any later reset until the request
+falls, and a request that was answered is never served again. The ``pclk``
+side samples the acknowledge at the first ``pclk`` edge after it rises and
+takes the answer two edges later, also while it sees ``rst_n`` low. At that
+edge a ``COEF_CMD`` carried out increments ``COEF_ADDR`` and a read loads
+``COEF_DATA``, and a ``CTRL`` or ``SHIFT`` write carried out updates the
+register. The transfer completes at the next edge, with ``apb_pslverr``
+exactly when the command was refused. A configuration push after ``presetn``
+or a reload request is still dropped when the ``pclk`` side sees ``rst_n``
+low, and sent again once the reset ends.
+
+So a ``COEF_CMD`` transfer ends normally, with ``COEF_ADDR`` advanced,
+exactly when its command was carried out (for a write, the SRAM word at the
+old ``COEF_ADDR`` holds ``COEF_DATA``; for a read, ``COEF_DATA`` holds that
+word), and ends with ``apb_pslverr`` exactly when it changed neither the
+SRAM, ``COEF_ADDR`` nor ``COEF_DATA``. This holds for long resets, for pulses
+too short for the ``pclk`` side to see, and for a reset that ends while the
+transfer still waits. The coefficient SRAM has no reset, so software does not
+reload the coefficients after an ``rst_n`` reset. It repeats any
+``COEF_CMD`` that ended with ``apb_pslverr``.
+
+The property cannot hold for ``presetn``, because the side that would report
+the outcome is itself in reset before any answer can cross. While
+``presetn`` holds the ``pclk`` domain in reset the transfer gets no response,
+and the bus master must treat it as lost. The request falls at the first
+reset edge. The ``clk`` side carries out the command at most once, when it
+had already seen the request at edge E, and raises no acknowledge.
+``COEF_ADDR`` and ``COEF_DATA`` return to 0 and, once the reset ends, the
+default configuration is sent as for any ``presetn`` reset. A coefficient
+load that ``presetn`` cut is therefore repeated from its start.
 
 Pin order
 ---------

@@ -474,6 +474,19 @@ the synchronized request has arrived. The raw ``rst_n`` also reaches the
 ``pclk`` side through a ``sync_cell``, so that an access ends with
 ``apb_pslverr`` instead of waiting for a domain in reset.
 
+From release 1.2 the ``clk`` side's answer (its acknowledge and
+``answer_error``) has no reset. ``answer_error`` is set when the ``clk`` side
+takes a request and cleared at the edge at which the command takes effect,
+which for a coefficient write is the SRAM's write edge and for a read the edge
+that captures the word. While its domain is in reset the ``clk`` side answers
+every request that is still up, with ``answer_error`` as it stands, and an
+answer holds until the request falls, through any reset. The ``pclk`` side
+ends a transfer that it has sent only on that answer, also while it sees
+``rst_n`` low. The interface (section Handshake transfers and resets) gives
+the outcome edge by edge, and the property that follows: a ``COEF_CMD``
+transfer ends normally exactly when its command was carried out. The change
+is a metal-only ECO made of twelve spare gates (run record Release 1.2).
+
 Floorplan
 ---------
 
