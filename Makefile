@@ -23,6 +23,8 @@ include flow/views.mk
 include flow/handoff.mk
 include tools/eco.mk
 include eco/eco.mk
+# The 1.2 rules are left out of the 1.1 and 1.2 copies, which hold no eco folder of their own
+-include eco/release_1_2/eco.mk
 
 # Vectors from the reference model
 vectors:
@@ -36,13 +38,15 @@ bench: $(addprefix bench-,$(BENCH_TESTS))
 
 sim: $(addprefix sim-,$(BENCH_TESTS))
 
-# Sign-off groups that need only the sources, for release 1.0 and for the patched copy of 1.1
-signoff-ci: vectors eco-vectors
+# Sign-off groups that need only the sources: release 1.0 and the 1.2 copy in full, and the 1.1
+# copy's lock and design, since the 1.2 bench holds every 1.1 case
+signoff-ci: vectors eco-vectors eco12-vectors
 	signoff run signoff/haarlem_ce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	signoff run signoff/haarlem_ce_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
+	signoff run signoff/haarlem_ce_eco.toml --only lock,design --out $(BUILD)/signoff/ci_eco
+	signoff run signoff/haarlem_ce_eco12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco12
 
 # The whole sign-off from this checkout, with the project's own checks
-signoff: vectors eco-vectors
+signoff: vectors eco-vectors eco12-vectors
 	scripts/run_signoff.sh $(SIGNOFF_ARGS)
 
 # Every CI step, with a closing count

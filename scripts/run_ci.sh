@@ -23,7 +23,7 @@ step() {
   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|bench |check )' "build/ci/$name.log" | head -n 40
 }
 
-step model make model-test eco-model-test
+step model make model-test eco-model-test eco12-model-test
 step vectors make vectors
 step signoff make signoff-ci
 step flow make placed
@@ -33,7 +33,8 @@ step floorplan make check-floorplan check-floorplan-cases
 step clock-report-case make check-clock-report-case
 step scan-shift make scan-shift scan-shift-cases
 step reset-check make x-check x-check-cases
-step abutment-cases make check-abutment-cases check-handoff-cases check-eco-start-cases
+step abutment-cases make check-abutment-cases check-handoff-cases check-eco-start-cases \
+  check-eco12-start-cases
 step unit-faults make contracts fault-proofs
 
 if [ ${#failures[@]} -gt 0 ]; then

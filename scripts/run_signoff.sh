@@ -22,7 +22,7 @@ step() {
     failures+=("$name")
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|all passed|[0-9]+ failed)' \
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|def compare|router check|rule check|antenna|wiring|all passed|[0-9]+ failed)' \
     "build/signoff/$name.log" | head -n 60
 }
 
@@ -54,6 +54,22 @@ step eco-slvt-share python3 scripts/slvt_share.py $eco/haarlem_ce.v
 step eco-routed-timing cat $eco/haarlem_ce_timing.txt
 step eco-abutment make eco-abutment
 step eco-handoff make eco-handoff
+
+# Release 1.2: the metal-only ECO on the 1.1 block, with the same checks and those of the route
+eco12=build/haarlem_ce_eco12/final
+step eco12-layout make eco12-views
+step eco12-signoff signoff run signoff/haarlem_ce_eco12.toml --out build/signoff/eco12 "$@"
+step eco12-route-check make eco12-route-check check-eco12-route-cases
+step eco12-scan-shift make eco12-scan-shift
+step eco12-reset-check make eco12-reset-check
+step eco12-clock-trees grep -qx 'clock trees: pass' build/haarlem_ce_eco12/reports/clock_final.txt
+step eco12-clock-corners make eco12-clock-corners
+step eco12-floorplan make eco12-floorplan
+step eco12-views make eco12-check-views
+step eco12-slvt-share python3 scripts/slvt_share.py $eco12/haarlem_ce.v
+step eco12-routed-timing cat $eco12/haarlem_ce_timing.txt
+step eco12-abutment make eco12-abutment
+step eco12-handoff make eco12-handoff
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
