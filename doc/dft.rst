@@ -96,6 +96,19 @@ integration notes) are on no chain. Their D, SI, SE and CLK are tied low, so
 they never toggle, and a later metal fix that uses one also has to stitch it
 into a chain or leave it out of the test program.
 
+Release 1.2
+-----------
+
+The metal-only fix of release 1.2 uses twelve spare gates and no spare flop,
+so it adds no register and changes no chain. Its chain file
+(``build/haarlem_ce_eco12/scan_chains.tsv``) is a copy of the 1.1 file, and
+the scan shift check runs on the 1.2 netlist with it. Two flops of the APB
+block, ``u_registers.u_clk_side.acknowledge`` and ``answer_error``, lose
+their ``rst_n`` reset in 1.2. They still shift like every other flop, and
+the four-state reset check still finds every control output known after
+reset, because the acknowledge follows the synchronized request and
+``answer_error`` is read only with an answer.
+
 Shift mode
 ----------
 

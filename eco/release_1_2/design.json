@@ -67,7 +67,7 @@
    "+test=miso_siso +vectors=build/eco12/vectors",
    "+test=reset_clk +vectors=build/eco12/vectors",
    "+test=reset_apb +vectors=build/eco12/vectors",
-   "+test=coef_apb +vectors=build/eco12/vectors",
+   "+test=coef_apb +pclk_offset_ps=8750 +vectors=build/eco12/vectors",
    "+test=header +vectors=build/eco12/vectors",
    "+test=errors +vectors=build/eco12/vectors",
    "+test=frame +vectors=build/eco12/vectors",

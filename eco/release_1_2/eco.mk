@@ -14,7 +14,7 @@ ECO12_SYNTH_NETLIST = $(ECO12_SYNTH_DIR)/haarlem_ce.v
 ECO12_LOG_DIR = $(ECO12_BUILD)/logs
 ECO12_RELEASE = 1.2
 
-.PHONY: eco12-source eco12-vectors eco12-bench eco12-model-test eco12-synth
+.PHONY: eco12-source eco12-vectors eco12-bench eco12-model-test eco12-synth eco12-bench-1-1-rtl
 
 # Patched copy of the 1.1 copy, made again when that copy or a patch of this release changes.
 # A build folder inside the 1.1 copy stays out.
@@ -41,6 +41,19 @@ eco12-bench: eco12-source
 
 eco12-model-test: eco12-source
 	$(MAKE) -C $(ECO12_SOURCE) model-test
+
+# The new cases on the 1.1 RTL: the 1.1 copy with this release's model and test patches alone.
+# reset_clk and coef_apb must fail there; the logs go to the run record.
+ECO12_OLD_RTL_SOURCE = $(BUILD)/eco12/old_rtl
+ECO12_OLD_RTL_RUNS = reset_clk coef_apb reset_apb
+
+eco12-bench-1-1-rtl: eco-source
+	rm -rf $(ECO12_OLD_RTL_SOURCE) && mkdir -p $(ECO12_OLD_RTL_SOURCE)
+	tar -C $(ECO_SOURCE) --exclude=./build --exclude=./.stamp -cf - . | tar -xf - -C $(ECO12_OLD_RTL_SOURCE)
+	for patch in $(filter-out %/rtl.patch,$(ECO12_PATCHES)); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO12_OLD_RTL_SOURCE) < $$patch || exit 1; done
+	for run in $(ECO12_OLD_RTL_RUNS); do $(MAKE) -C $(ECO12_OLD_RTL_SOURCE) -k bench-$$run \
+	  > $(ECO12_OLD_RTL_SOURCE)/$$run.log 2>&1; grep -h 'BENCH' $(ECO12_OLD_RTL_SOURCE)/$$run.log; done
 
 # Synthesis of the 1.2 copy, built like the 1.1 copy's synthesis wherever the text is the same.
 # It serves the equivalence of the reconnected netlist, and nothing of it enters the layout.
