@@ -29,3 +29,18 @@ haarlem_ce_eco,setup_slack_ns,0.056988
 haarlem_ce_eco,synth_cells,52402
 haarlem_ce_eco,timed_endpoints,72964
 haarlem_ce_eco,wire_length_um,557449
+haarlem_ce_eco12,bench_latency_cycles,136
+haarlem_ce_eco12,bench_symbol_cycles,27977
+haarlem_ce_eco12,cell_area_um2,11588.1
+haarlem_ce_eco12,core_area_um2,70861.4
+haarlem_ce_eco12,die_area_um2,72020.9
+haarlem_ce_eco12,excepted_endpoints,1316
+haarlem_ce_eco12,exceptions,20
+haarlem_ce_eco12,hold_slack_ns,0.009569
+haarlem_ce_eco12,max_delays_ns,6.5
+haarlem_ce_eco12,period_ns,1
+haarlem_ce_eco12,power_mw,92.5834
+haarlem_ce_eco12,setup_slack_ns,0.057515
+haarlem_ce_eco12,synth_cells,52632
+haarlem_ce_eco12,timed_endpoints,72964
+haarlem_ce_eco12,wire_length_um,558191
