@@ -291,3 +291,103 @@ The rows below give them, after the departure itself.
      - No spare is listed as pending. The change, its repair and the spares
        share the 0.2 point.
      - release run; floorplan check on the ECO's layout
+
+Release 1.2
+-----------
+
+Releases 1.0 and 1.1 let a ``COEF_CMD`` that meets an ``rst_n`` reset end
+with an outcome that differs from what it did. Release 1.2 fixes that as a
+metal-only ECO on the routed 1.1 block. Its plan was read once more by one
+reviewer who had the requirements, the released project and the plan, and
+who worked the races at the bench's edges (``clk`` rising at k + 0.5 ns,
+``pclk`` at 3.333 + 10 j ns). The rows give the two departures and the five
+faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - Releases 1.0 and 1.1: a ``COEF_CMD`` write whose request the ``clk``
+       side took just before its reset held writes the word, while the
+       ``pclk`` side gives up on the transfer when it sees the reset, so it
+       ends with ``apb_pslverr`` and ``COEF_ADDR`` unchanged.
+     - Fixed in 1.2: the ``clk`` side answers in reset with the outcome, the
+       answer holds through the reset, and the ``pclk`` side ends a transfer
+       that it sent only on that answer (interface, Handshake transfers and
+       resets).
+     - ``reset_clk`` and ``coef_apb`` (1.1 RTL fails at offsets 12 to 20 of
+       the long reset in ``reset_clk``, 1.2 passes)
+   * - D2
+     - high
+     - Releases 1.0 and 1.1: a ``COEF_CMD`` refused while RUNNING is
+       acknowledged at 7.5 ns, and a long ``rst_n`` falling anywhere from
+       14.0 to 30.0 ns clears ``answer_error`` before the ``pclk`` side takes
+       the answer at 33.3 ns, so the transfer ends normally and ``COEF_ADDR``
+       advances with the SRAM untouched.
+     - Fixed in 1.2: the answer has no reset and holds until the request
+       falls.
+     - ``reset_clk`` and ``coef_apb``, refused while RUNNING and while BUSY
+       (1.1 RTL fails at offsets 21 to 37 in
+       ``reset_clk``, 1.2 passes)
+   * - C1
+     - high
+     - ``presetn`` meeting an accepted write: the word is written at 7.5 ns,
+       ``presetn`` falls at 8.5 ns, and the ``pclk`` registers clear at
+       33.3 ns, the first edge at which the answer could be taken. No logic
+       can report that outcome.
+     - The exact property is asked of ``rst_n`` only. For ``presetn`` the
+       interface states what happens (no response, the command carried out at
+       most once, ``COEF_ADDR`` and ``COEF_DATA`` back to 0), and the
+       integration notes repeat a cut coefficient load from its start.
+     - ``reset_apb`` (presetn sweep over accepted writes and reads, 114
+       cases, checked by read-back; it passes on 1.1 as well)
+   * - C2
+     - high
+     - The case of D2, and a patch that holds ``answer_error`` but serves the
+       still-raised request again after the reset writes the word after
+       ``apb_pslverr`` was given.
+     - The property covers refused and accepted commands, reads and writes,
+       and a request that was answered is never served again: the ``clk``
+       side takes a request only while its acknowledge is low.
+     - ``reset_clk`` and ``coef_apb``, one-cycle pulses on refused commands
+       (the 1.1 RTL serves them again at offsets 11 to 37 of
+       ``reset_clk``)
+   * - C3
+     - medium
+     - The bench's ``pclk`` phase was fixed, so every run saw one phase, and
+       transfers were checked only against precomputed vectors. A one-cycle
+       ``rst_n`` pulse is seen by the ``pclk`` side at one offset in ten.
+     - ``+pclk_offset_ps`` gives ``coef_apb`` a second phase (8.75 ns) that
+       the model mirrors, the model predicts which pulses the ``pclk`` side
+       sees, and each case reads the word back and checks it against the
+       outcome that the transfer reported.
+     - ``coef_apb`` (pulses seen at offsets -1, 9 and 19) and ``reset_clk``
+       (0, 10 and 20); ``test_model`` checks one pulse in ten
+   * - C4
+     - medium
+     - 1.1's ``eco/eco.mk`` applies every ``eco/*.patch`` to the 1.1 copy,
+       so 1.2 patches placed there would turn 1.1 into 1.2, and 1.1 would
+       never be rebuilt for a start check.
+     - The 1.2 patches and scripts live in ``eco/release_1_2``, applied by
+       their own make include to a copy of the 1.1 copy, and no 1.1 file
+       changes. The 1.1 manifest was made from ``2660ca2`` and committed.
+     - start check against the committed 1.1 manifest in the release run,
+       and its bad case in CI
+   * - C5
+     - high
+     - 1.1's scripts cannot make a metal-only change: the netlist change
+       copies whole cones as new cells, the layout script takes out fill and
+       adds spares, repair adds buffers, and an incremental route moves
+       neighbours and clock trunks.
+     - A reconnect-only change of twelve spare gates, written against the
+       routed 1.1 netlist, with the changed nets routed alone and every other
+       net held. Goals of 0 cells added, removed, resized and moved.
+     - 1.2 configuration's ``frozen`` (base layers, grid layers) and goals,
+       ``equiv``, slack at SS and FF; the route's own comparison of the DEFs

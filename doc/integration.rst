@@ -82,6 +82,71 @@ All 228 take 26.9 um2, 0.04 point of utilization. One cluster is enough for
 a fix of a few gates and a register made in metal alone, such as the one the
 coefficient write that meets an ``rst_n`` reset would need.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only fix of the routed 1.1 block. A ``COEF_CMD`` (and
+any other handshake transfer) that meets an ``rst_n`` reset now ends as its
+command did, so software can trust the response and no longer reloads the
+coefficients after ``rst_n`` (Haarlem-CE interface, section Handshake
+transfers and resets). Twelve spare gates of two clusters (``spare_2_3`` and
+``spare_1_3``, at about x 143 um, y 105 and 64 um, beside the APB block) are
+wired in. Every cell of 1.1, fill included, keeps its master and place, so the
+base layers of 1.1 serve unchanged. Only the 34 nets whose pins changed are
+routed again. Figures of 1.2 come from its release run (run record Release
+1.2), and every other figure in these notes still holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``COEF_CMD`` meeting ``rst_n``
+     - may write the word and end with ``apb_pslverr``, or end normally with
+       the SRAM untouched
+     - ends normally exactly when carried out, and with ``apb_pslverr``
+       exactly when it changed nothing
+   * - reset sequence
+     - reload the coefficients after every ``rst_n`` reset
+     - repeat a ``COEF_CMD`` that ended with ``apb_pslverr``; no reload
+   * - masks
+     - as released
+     - M1 to M7 and V1 to V6 change; M8, M9, V7 and V8 (the grid) and every
+       base layer are those of 1.1
+   * - cells
+     - 64,489 routed
+     - 64,489 routed; 12 spare gates in use, none added, removed, resized or
+       moved
+   * - scan chains
+     - the 1.1 chain file
+     - unchanged, since no spare flop is used
+   * - setup at SS, hold at FF
+     - +57.0 ps, +9.6 ps
+     - +57.5 ps, +9.6 ps
+   * - ``clk`` insertion and skew at SS, TT, FF
+     - 317.1 / 38.5, 247.1 / 31.0, 210.0 / 31.9 ps
+     - 317.2 / 38.4, 247.2 / 31.0, 210.1 / 31.9 ps
+   * - power and static IR drop
+     - 92.6 mW; 0.90% VDD, 0.77% VSS
+     - 92.6 mW; 0.90% worst rail
+   * - Liberty agreement
+     - 1,886 arcs per corner, worst 0.8 ps
+     - 1,886 arcs per corner, worst 1.3 ps
+   * - carrier-bus seam
+     - largest ±112.8 ps
+     - unchanged, largest ±112.8 ps
+   * - hand-off folder
+     - ``build/haarlem_ce_eco/handoff``, release 1.1
+     - ``build/haarlem_ce_eco12/handoff``, release 1.2
+
+The pin order is the same file as in 1.1. The GDS, the LEF abstract, the
+netlists, the SPEF and the Liberty models differ from 1.1 because of the
+rerouted nets and the new connections. The SDCs of the views differ only in
+the register from which the port budgets are counted, which is the one
+nearest the mean clock arrival and moves with the extracted wires. The pool
+left for a later fix is 178 spare gates and all 19 spare flops.
+
 The column
 ----------
 

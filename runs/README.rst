@@ -172,3 +172,24 @@ in the file named in the first column.
      - 0
      - 0
      - 11,588
+   * - ``eco_1_2.rst`` (first whole run of the ECO)
+     - ``c1257da``
+     - release 1.2 metal-only ECO on the routed 1.1 block, GDS and whole
+       sign-off of ``haarlem_ce_eco12``, SIGNOFF FAIL on the figure record only
+     - 64,489
+     - +57.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588
+   * - ``eco_1_2.rst`` (recorded run of the ECO)
+     - ``a35d4b7``
+     - the same layout with the sweeps, ``--record``, SIGNOFF PASS
+     - 64,489
+     - +57.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588

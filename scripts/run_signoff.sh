@@ -68,6 +68,7 @@ step eco12-floorplan make eco12-floorplan
 step eco12-views make eco12-check-views
 step eco12-slvt-share python3 scripts/slvt_share.py $eco12/haarlem_ce.v
 step eco12-routed-timing cat $eco12/haarlem_ce_timing.txt
+step eco12-changed-paths make eco12-changed-paths
 step eco12-abutment make eco12-abutment
 step eco12-handoff make eco12-handoff
 

@@ -170,8 +170,14 @@ check-eco12-route-cases: $(ECO12_BUILD)/spliced.def
 	  $(call run_stage_at,$(ECO12_ROUTE_CASES)/refused,$(ECO12_DIR)/metal_route.tcl,$(ECO12_ROUTE_CASES)/resize.log)
 	grep 'resize is refused' $(ECO12_ROUTE_CASES)/resize.log
 
+# Slack at the endpoints that the change reaches, one corner a session
+eco12-changed-paths: eco12-layout
+	for corner in slow fast; do CORNER=$$corner \
+	  $(call run_stage_at,$(ECO12_BUILD),$(ECO12_DIR)/changed_paths.tcl,$(ECO12_LOG_DIR)/changed_paths_$$corner.log) \
+	  && cat $(ECO12_BUILD)/reports/changed_paths_$$corner.txt || exit 1; done
+
 # The project's own checks of the targets, on release 1.2
-.PHONY: eco12-scan-shift eco12-reset-check eco12-floorplan eco12-clock-corners eco12-check-views eco12-abutment \
+.PHONY: eco12-changed-paths eco12-scan-shift eco12-reset-check eco12-floorplan eco12-clock-corners eco12-check-views eco12-abutment \
   eco12-picture
 eco12-scan-shift: eco12-layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO12_BUILD)/final/haarlem_ce.v SCAN_CHAINS=$(ECO12_BUILD)/scan_chains.tsv \

@@ -10,7 +10,7 @@
     * - ``coefficients.py``
       - the eight raised-cosine coefficient sets and the packing of a
         coefficient word
-@@ -74,9 +77,72 @@
+@@ -74,9 +77,81 @@
  ``ERRCNT`` that could change within 300 cycles of a read's window is left out
  of the read mask.
  
@@ -29,8 +29,17 @@
 +1.2 rule for a handshake command that meets ``rst_n`` or ``presetn``, and the
 +configuration push after a reset is played as well, because it can come before
 +the command and turn ``RUNNING`` back on. The result gives ``apb_pslverr`` of the
-+transfer, whether and when the SRAM word was written, and ``COEF_ADDR`` and
-+``COEF_DATA`` afterwards. The model then carries on from that state.
++transfer, the ``pclk`` edge at which it ends, whether and when the SRAM word was
++written, and ``COEF_ADDR`` and ``COEF_DATA`` afterwards. The model then carries on
++from that state.
++
++The end is the edge at which the bench sees ``apb_pready`` high, or ``presetn``
++low for a transfer that the reset cuts. The writer gives it in ``ops.hex`` as the
++``clk`` cycle before that edge, less the cycle of the op (bits 11:0, with bit 12
++set for every op timed by edges), and the bench checks it. For example, an
++accepted write of cycle 1000 at the 3.333 ns offset is taken at E = 1025. Its
++acknowledge rises at E + 4, the ``pclk`` edge of cycle 1032 samples it, and the
++transfer completes three ``pclk`` edges later, in cycle 1062.
 +
 +The edges are those of the bench at a ``clk`` period of 1.0 ns. Cycle 0 rises at
 +30.5 ns, and ``pclk`` rises at the ``pclk`` offset plus 10 ns steps. The offset
@@ -94,18 +103,19 @@
  # Pilot geometry
  FFT_SIZES = (1024, 2048, 4096, 8192, 16384, 32768)
  KMAX_NORMAL = (852, 1704, 3408, 6816, 13632, 27264)
-@@ -50,6 +52,10 @@
+@@ -50,6 +52,11 @@
  BUSY_RISE = 20
  BUSY_FALL = 300
  
 +# A COEF_CMD timed edge by edge may meet resets. Its queue must be idle when it starts, and
-+# its window covers the transfer and the resets that it meets.
++# its window covers the transfer and the resets that it meets. ops.hex gives the end of the
++# transfer in 12 bits, so the span must stay below 4096.
 +EXACT_SPAN = 250
 +
  
  def latency_for(taps):
      return 24 * (taps // 2) + 40
-@@ -550,6 +556,9 @@
+@@ -550,6 +557,9 @@
      running: bool = False
      check_slverr: bool = None
      busy_only: bool = False
@@ -115,17 +125,23 @@
  
      @property
      def reg(self):
-@@ -566,7 +575,8 @@
+@@ -566,7 +576,14 @@
      def encode(self):
          return (self.cycle << 96 | self.code << 92 | int(self.expect_slverr) << 91
                  | int(self.dont_care) << 90 | (self.addr & 0xFFF) << 78
 -                | (self.data & 0xFFFFFFFF) << 46 | (self.mask & 0xFFFFFFFF) << 14)
 +                | (self.data & 0xFFFFFFFF) << 46 | (self.mask & 0xFFFFFFFF) << 14
-+                | int(self.record) << 13)
++                | int(self.record) << 13 | self.end_field())
++
++    def end_field(self):
++        # a transfer timed by edges gives the clk cycle of its last pclk edge, less its own cycle
++        if self.outcome is None:
++            return 0
++        return 1 << 12 | (self.outcome.end_cycle - self.cycle)
  
  
  def reset_window(op):
-@@ -582,6 +592,21 @@
+@@ -582,6 +599,21 @@
                             if op.code in (OP_CLK_RESET, OP_APB_RESET)]
      charged = set()
      lo_end = hi_end = 0
@@ -147,7 +163,7 @@
      for op in ops:
          if op.code in (OP_CLK_RESET, OP_APB_RESET):
              op.lo, op.hi = reset_window(op)
-@@ -591,12 +616,25 @@
+@@ -591,12 +623,25 @@
              hi_end = max(hi_end, op.cycle)
              op.lo = op.hi = op.cycle
              continue
@@ -175,7 +191,7 @@
                  charged.add(n)
                  start = max(start, end)
                  length += RESET_WAIT
-@@ -638,8 +676,9 @@
+@@ -638,8 +683,9 @@
  
  
  class HaarlemCE:
@@ -186,7 +202,7 @@
          self.latency = latency_for(taps)
          self.coef = [None] * 256
          self.grid = Grid()
-@@ -773,7 +812,41 @@
+@@ -773,7 +819,41 @@
                  line[key][:len(p)][flagged] = 0
  
      # APB
@@ -209,8 +225,8 @@
 +                               ClkSide(self.enable, busy), sram, self.rst_low, self.apb_resets)
 +        if outcome.command == COEF_READ and outcome.carried_out and outcome.coef_data is None:
 +            raise ScenarioError(f'COEF_CMD at {op.cycle} reads a word never written')
-+        if outcome.completed and outcome.done_cycle > op.hi:
-+            raise ScenarioError(f'COEF_CMD at {op.cycle} completes at {outcome.done_cycle}, after its window')
++        if outcome.end_cycle > op.hi:
++            raise ScenarioError(f'COEF_CMD at {op.cycle} ends at {outcome.end_cycle}, after its window')
 +
 +        op.outcome = outcome
 +        op.expect_slverr = outcome.pslverr
@@ -228,7 +244,7 @@
          reg = op.reg
          op.expect_slverr = op.dont_care = False
          blocked = any(overlaps(op.lo, op.hi, b, e) for b, e in self.clk_reset_windows)
-@@ -991,6 +1064,13 @@
+@@ -991,6 +1071,13 @@
                  if hit and op.lo - STATUS_MARGIN <= time <= op.hi + STATUS_MARGIN:
                      raise ScenarioError(f'STATUS clear at {op.cycle} meets a {kind} event at {time}')
  
@@ -242,7 +258,7 @@
      def run(self, bus, ops):
          schedule(ops)
          self.events = []
-@@ -1002,6 +1082,9 @@
+@@ -1002,6 +1089,9 @@
          self.coef_cmds = []
          self.clears = []
          self.reset_spans = []
@@ -252,7 +268,7 @@
          self.open_at_end = None
          self.clk_reset_windows = []
          self.apb_reset_windows = []
-@@ -1127,6 +1210,7 @@
+@@ -1127,6 +1217,7 @@
          self.events.sort()
          self.finish_reads()
          self.check_margins(bus)
@@ -262,7 +278,7 @@
          # reset clears the output registers at edge n + 2, so an estimate due
 --- a/model/handshake.py
 +++ b/model/handshake.py
-@@ -0,0 +1,369 @@
+@@ -0,0 +1,372 @@
 +"""Handshake of the register block, edge by edge in both clocks, for a transfer that meets a reset."""
 +
 +from dataclasses import dataclass, field
@@ -338,6 +354,7 @@
 +    pslverr: bool = False
 +    setup_cycle: int = 0
 +    done_cycle: int = None
++    end_cycle: int = None
 +    taken: int = None
 +    carried_out: bool = False
 +    sram_writes: list = field(default_factory=list)
@@ -458,6 +475,8 @@
 +                out.pslverr = error
 +                out.done_cycle = timing.cycle_before(t_pclk)
 +                ended_at = j
++            if ended_at is not None:
++                out.end_cycle = timing.cycle_before(t_pclk)
 +        if pclk.request and pclk.owned:
 +            out.issued = True
 +
@@ -778,7 +797,7 @@
  import haarlem_ce_model as model  # noqa: E402
  import vectors  # noqa: E402
  from haarlem_ce_model import (  # noqa: E402
-@@ -646,3 +647,81 @@
+@@ -646,3 +647,114 @@
      _, runs = errors_case
      evictions = runs['start that leaves three entries in the head']
      assert [(e.head, e.body, e.q) for e in evictions] == [(3, 37, 0)]
@@ -804,6 +823,39 @@
 +        assert (read.pslverr, read.coef_addr, read.coef_data, sram[5]) == (False, 6, 0x1111, 0x1111)
 +        refused, sram = transfer(handshake.COEF_WRITE, enable=1, offset=offset)
 +        assert (refused.pslverr, refused.coef_addr, sram[5]) == (True, 5, 0x1111)
++
++
++@pytest.mark.parametrize('offset', [3333, 8750])
++@pytest.mark.parametrize('command, enable, answer', [(handshake.COEF_WRITE, 0, 4), (handshake.COEF_READ, 0, 4),
++                                                     (handshake.COEF_WRITE, 1, 2)])
++def test_transfer_ends_three_pclk_edges_after_the_acknowledge(offset, command, enable, answer):
++    # The acknowledge rises at E + 4 (carried out) or E + 2 (refused), or at the first reset edge
++    # before that. The pclk side samples it at the next pclk edge and completes three edges later.
++    timing = handshake.Timing(offset)
++    for op_cycle in range(1000, 1010):
++        taken = transfer(command, enable=enable, offset=offset, op_cycle=op_cycle)[0].taken
++        for first in [None] + list(range(taken, taken + 6)):
++            rst_low = () if first is None else range(first - 2, first + 38)
++            outcome, _ = transfer(command, enable=enable, offset=offset, op_cycle=op_cycle, rst_low=rst_low)
++            acknowledge = taken + answer if first is None else min(first, taken + answer)
++            sampled = timing.pclk_after(timing.clk_edge(acknowledge))
++            assert outcome.completed
++            assert outcome.end_cycle == outcome.done_cycle == timing.cycle_before(timing.pclk_edge(sampled + 3))
++
++
++def test_op_word_gives_the_end_of_a_timed_transfer():
++    outcome, _ = transfer(handshake.COEF_WRITE)
++    timed = model.Op(cycle=1000, code=model.OP_WRITE, addr=model.COEF_CMD, data=1, exact=True, outcome=outcome)
++    plain = model.Op(cycle=1000, code=model.OP_WRITE, addr=model.COEF_CMD, data=1)
++    assert timed.encode() & 0x1FFF == 1 << 12 | (outcome.end_cycle - 1000)
++    assert plain.encode() & 0x1FFF == 0
++
++    # a transfer cut by presetn ends at the first pclk edge that sees it low
++    timing = handshake.Timing()
++    low = outcome.setup_cycle + 20
++    cut, _ = transfer(handshake.COEF_WRITE, apb_resets=[(low, 3)])
++    assert cut.abandoned
++    assert cut.end_cycle == timing.cycle_before(timing.pclk_edge(timing.pclk_after(timing.clk_edge(low))))
 +
 +
 +@pytest.mark.parametrize('offset', [3333, 8750])

@@ -14,17 +14,31 @@
  Both resets are held low for 20 ``clk`` cycles and released together. Ten
  cycles later the next rising edge of ``clk`` is cycle 0, the first cycle of
  the vectors.
-@@ -47,6 +50,9 @@
+@@ -47,6 +50,12 @@
         ``apb_psel`` and ``apb_penable`` are not both 1
     * - ``apb_pslverr``, and ``apb_prdata`` under the read mask
       - the completing edge of each APB transfer
 +   * - ``COEF_ADDR`` and ``COEF_DATA0`` to ``COEF_DATA3`` against the
 +       coefficient record
 +     - the completing edge of each read marked in ``ops.hex`` (bit 13)
++   * - the edge that ends the transfer, with ``apb_pready`` high or with
++       ``presetn`` low, against the cycle given in ``ops.hex``
++     - the end of each transfer timed by edges (bit 12)
  
  A missing estimate (``est_valid`` low at the due cycle) and an extra one
  (``est_valid`` high with nothing due) are errors. Every mismatch is printed
-@@ -57,6 +63,16 @@
+@@ -54,9 +63,27 @@
+ 
+    MISMATCH cycle 741 est_h1_i expected 0xbd6 actual 0xbc6 (estimate 5)
+ 
++A transfer timed by edges gives the ``clk`` cycle of its last ``pclk`` edge, as
++the bench counts it, less the cycle of the op (bits 11:0), and bit 90 then says
++that ``presetn`` ends it. A transfer that completes at another edge is reported
++as ``apb_pready cycle``, one that completes where ``presetn`` should have cut it
++(or the reverse) as ``apb transfer abandoned``::
++
++   MISMATCH cycle 50122 apb_pready cycle expected 0xc3d4 actual 0xc3ca (operation 272 at 0x014, 10 cycles early)
++
  The ``presetn`` window leaves out the edges at which the synchronizer is
  still passing the reset in or out, because the outputs may change there.
  
@@ -41,7 +55,7 @@
  Operations
  ----------
  
-@@ -116,14 +132,19 @@
+@@ -116,14 +143,19 @@
         read the grid fresh, then the warm-up after each invalidation on a
         static channel, with NOEST read during and after it
     * - ``reset_clk``
@@ -66,7 +80,7 @@
     * - ``header``
       - header changes between symbols, and invalid headers
     * - ``errors``
-@@ -143,7 +164,21 @@
+@@ -143,7 +175,21 @@
     * - ``back_to_back``
       - symbols of ours with no gap between them
  
@@ -89,6 +103,20 @@
  
  Running
  -------
+@@ -188,6 +234,13 @@
+ design, so sign-off still counts those two as survivors. The faults, and what
+ catches each, are kept in ``tests/cases/mutants``.
+ 
++The ``clk`` side raises its acknowledge at E + 2 or E + 4, and ``pclk`` samples
++it at its next edge. At 1.0 ns and 10 ns both edges fall within the ``pclk``
++period in which the request rose, so an acknowledge raised early (at E) moves no
++completing edge and no outcome, and no run catches it. With ``pclk`` at 6 ns, E + 4
++falls after the next ``pclk`` edge, and the same sweep then shows such a fault as
++``apb_pready cycle`` mismatches.
++
+ ``scan_out`` is X in a four-state gate-level run once the chains are stitched
+ (its last flops have no reset); sign-off's gate-level runs are two-state and do
+ not see it. The scan chains and their checks describe how the chip should treat
 --- a/tb/haarlem_ce_tb.sv
 +++ b/tb/haarlem_ce_tb.sv
 @@ -8,8 +8,7 @@
@@ -134,7 +162,15 @@
  
    // Run state. cycle is the index of the latest rising clk edge, with 0 the
    // first edge after the start-up reset; it changes only on rising clk edges.
-@@ -212,7 +214,7 @@
+@@ -146,6 +148,7 @@
+   int errors = 0;
+   int apb_done_count = 0;
+   int apb_abandoned = 0;
++  int apb_timed = 0;
+   bit apb_queue_done = 1'b0;
+   bit apb_resets_done = 1'b0;
+   bit run_complete = 1'b0;
+@@ -212,7 +215,7 @@
  
    task automatic mismatch(input string field, input logic [31:0] expected,
                            input logic [31:0] actual, input string note = "");
@@ -143,7 +179,7 @@
        $display("MISMATCH cycle %0d %s expected 0x%0h actual 0x%0h%s", cycle, field, expected,
                 actual, note);
      end
-@@ -220,7 +222,7 @@
+@@ -220,7 +223,7 @@
    endtask
  
    task automatic bench_error(input string message);
@@ -152,7 +188,19 @@
        $display("ERROR cycle %0d %s", cycle, message);
      end
      errors++;
-@@ -267,6 +269,7 @@
+@@ -230,9 +233,9 @@
+     if (run_complete) begin
+       return;
+     end
+-    $display("cycles %0d estimates %0d/%0d apb %0d abandoned %0d mismatches %0d errors %0d",
++    $display("cycles %0d estimates %0d/%0d apb %0d abandoned %0d timed %0d mismatches %0d errors %0d",
+              cycle < 0 ? 0 : cycle + 1, next_estimate, n_estimates, apb_done_count, apb_abandoned,
+-             mismatches, errors);
++             apb_timed, mismatches, errors);
+     run_complete = 1'b1;
+     $finish;
+   endtask
+@@ -267,6 +270,7 @@
    task automatic load_vectors();
      string root;
      string folder;
@@ -160,7 +208,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) begin
        bench_error("no +test=NAME given");
-@@ -290,6 +293,20 @@
+@@ -290,6 +294,20 @@
      latency = int'(meta[3]);
      measure_cycle = meta[4];
      end_cycle = int'(meta[5]);
@@ -181,7 +229,7 @@
      if (n_cycles > MAX_CYCLES || n_estimates > MAX_ESTIMATES || n_ops > MAX_OPS
          || n_cycles < 0 || n_estimates < 0 || n_ops < 0 || end_cycle < 0) begin
        bench_error($sformatf("vector sizes %0d %0d %0d %0d out of range", n_cycles,
-@@ -316,16 +333,21 @@
+@@ -316,16 +334,21 @@
          end
          clk_reset_first[n_clk_resets] = int'(op_words[op][127:96]);
          clk_reset_last[n_clk_resets] = int'(op_words[op][127:96]) + int'(op_words[op][77:46]) - 1;
@@ -205,7 +253,7 @@
      load_vectors();
      if (!loaded) begin
        end_run();
-@@ -346,7 +368,8 @@
+@@ -346,7 +369,8 @@
    end
  
    initial begin : pclk_source
@@ -215,7 +263,7 @@
      forever begin
        #(PCLK_HALF) pclk = ~pclk;
      end
-@@ -354,16 +377,17 @@
+@@ -354,16 +378,17 @@
  
    // Carrier bus and rst_n, driven on the falling edge for the next rising edge
  
@@ -238,7 +286,7 @@
    endfunction
  
    always @(negedge clk) begin
-@@ -398,6 +422,7 @@
+@@ -398,6 +423,7 @@
          // edge at or after that cycle sees it low.
          wait (cycle >= int'(op_words[op][127:96]));
          presetn = 1'b0;
@@ -246,7 +294,7 @@
          repeat (int'(op_words[op][77:46])) @(posedge pclk);
          @(negedge pclk);
          presetn = 1'b1;
-@@ -406,6 +431,121 @@
+@@ -406,6 +432,143 @@
      apb_resets_done = 1'b1;
    end
  
@@ -365,10 +413,32 @@
 +    end
 +  endtask
 +
++  // End of a timed transfer
++  // The vectors give the clk cycle of the pclk edge that ends the transfer,
++  // less the op's cycle, and bit 90 says whether presetn ends it there.
++  task automatic check_end(input int op, input logic [127:0] word, input bit abandoned);
++    int expected;
++    string field;
++    string note;
++    expected = int'(word[127:96]) + int'(word[11:0]);
++    field = abandoned ? "presetn end cycle" : "apb_pready cycle";
++    note = $sformatf(" (operation %0d at 0x%03h", op, word[89:78]);
++    if (abandoned != word[90]) begin
++      mismatch("apb transfer abandoned", 32'(word[90]), 32'(abandoned),
++               $sformatf("%s, expected to end at %0d)", note, expected));
++    end
++    else if (cycle < expected) begin
++      mismatch(field, 32'(expected), 32'(cycle), $sformatf("%s, %0d cycles early)", note, expected - cycle));
++    end
++    else if (cycle > expected) begin
++      mismatch(field, 32'(expected), 32'(cycle), $sformatf("%s, %0d cycles late)", note, cycle - expected));
++    end
++  endtask
++
    // APB queue
  
    task automatic apb_idle();
-@@ -420,6 +560,9 @@
+@@ -420,6 +583,9 @@
      bit active;
      bit abandoned;
      logic [127:0] word;
@@ -378,7 +448,7 @@
  
      active = 1'b0;
      wait (loaded && cycle >= 0);
-@@ -449,6 +592,9 @@
+@@ -449,6 +615,9 @@
        end
  
        // Setup and access phases
@@ -388,10 +458,14 @@
        @(negedge pclk);
        apb_psel = 1'b1;
        apb_penable = 1'b0;
-@@ -468,11 +614,15 @@
+@@ -468,11 +637,19 @@
        end
  
        // Response
++      if (word[12]) begin
++        check_end(op, word, abandoned);
++        apb_timed++;
++      end
 +      record_transfer(word, abandoned, apb_pslverr === 1'b1, address, data, data_known);
        if (abandoned) begin
          apb_abandoned++;
@@ -404,7 +478,7 @@
        if (!word[90] && apb_pslverr !== word[91]) begin
          mismatch("apb_pslverr", 32'(word[91]), 32'(apb_pslverr),
                   $sformatf(" (operation %0d at 0x%03h)", op, word[89:78]));
-@@ -585,8 +735,8 @@
+@@ -585,8 +762,8 @@
        end
  
        // End of run
