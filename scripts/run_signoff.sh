@@ -57,7 +57,7 @@ step eco-handoff make eco-handoff
 
 # Release 1.2: the metal-only ECO on the 1.1 block, with the same checks and those of the route
 eco12=build/haarlem_ce_eco12/final
-step eco12-layout make eco12-views
+step eco12-layout make eco12-synth eco12-views
 step eco12-signoff signoff run signoff/haarlem_ce_eco12.toml --out build/signoff/eco12 "$@"
 step eco12-route-check make eco12-route-check check-eco12-route-cases
 step eco12-scan-shift make eco12-scan-shift
