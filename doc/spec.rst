@@ -485,7 +485,8 @@ ends a transfer that it has sent only on that answer, also while it sees
 ``rst_n`` low. The interface (section Handshake transfers and resets) gives
 the outcome edge by edge, and the property that follows: a ``COEF_CMD``
 transfer ends normally exactly when its command was carried out. The change
-is a metal-only ECO made of twelve spare gates (run record Release 1.2).
+is a metal-only ECO made of twelve spare gates (run record Release 1.2 ECO
+runs).
 
 Floorplan
 ---------

@@ -178,7 +178,7 @@ eco12-changed-paths: eco12-layout
 
 # The project's own checks of the targets, on release 1.2
 .PHONY: eco12-changed-paths eco12-scan-shift eco12-reset-check eco12-floorplan eco12-clock-corners eco12-check-views eco12-abutment \
-  eco12-picture
+  eco12-picture eco12-picture-change
 eco12-scan-shift: eco12-layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO12_BUILD)/final/haarlem_ce.v SCAN_CHAINS=$(ECO12_BUILD)/scan_chains.tsv \
 	  DFT_BUILD=$(BUILD)/dft_eco12
@@ -201,6 +201,13 @@ eco12-abutment: eco12-views
 
 eco12-picture: eco12-layout
 	$(ECO12_MAKE) picture-routed
+
+# Close-up of the change, the rerouted nets highlighted; only a session with a window can
+# highlight them
+eco12-picture-change: eco12-layout
+	RESULTS_DIR=$(ECO12_BUILD) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -threads 4 \
+	  -gui $(ECO12_DIR)/picture_change.tcl > $(ECO12_LOG_DIR)/picture_change.log 2>&1
+	test -s $(ECO12_BUILD)/reports/change.jpg
 
 # The check must fail on the 1.1 manifest with one digit changed
 ECO12_CASES_OUT ?= $(ECO12_BUILD)/start_cases
