@@ -193,3 +193,25 @@ in the file named in the first column.
      - 0
      - 0
      - 11,588
+   * - ``release_1_2.rst`` (first attempt)
+     - ``fe0aa5c``, fresh clone
+     - 1.0, 1.1 and 1.2 rebuilt; SIGNOFF PASS for 1.0 and 1.1, SIGNOFF FAIL
+       for 1.2 (no synthesis of the 1.2 copy had been built)
+     - 64,489
+     - +57.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588
+   * - ``release_1_2.rst``
+     - ``f440a2e``, fresh clone
+     - 1.0, 1.1 and 1.2 rebuilt, GDS and whole sign-off of the three with
+       ``--release``, SIGNOFF PASS three times, hand-off of 1.2
+     - 64,489
+     - +57.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588
