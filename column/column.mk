@@ -1,0 +1,53 @@
+# The column: two release 1.2 instances merged flat from the routed 1.2 block, for the seam's
+# sign-off, and its own checks
+ifndef ECO_VIEWS
+
+COLUMN_BUILD = $(BUILD)/column
+COLUMN_FINAL = $(COLUMN_BUILD)/final
+COLUMN_DEF = $(COLUMN_FINAL)/haarlem_ce_column.def
+COLUMN_GDS = $(COLUMN_FINAL)/haarlem_ce_column.gds
+COLUMN_SYNTH = $(COLUMN_BUILD)/synth/haarlem_ce_column.v
+COLUMN_LOG_DIR = $(COLUMN_BUILD)/logs
+COLUMN_BLOCK_DEF = $(ECO12_BUILD)/final/haarlem_ce.def
+
+.PHONY: column-layout column-def column-gds column-synth column-compare check-column-compare-cases
+
+column-layout: column-def column-gds column-synth
+
+# Both halves from the routed 1.2 DEF, merged again when it or the script changes
+column-def: eco12-layout
+	@if $(STAMP) check $(COLUMN_BUILD)/def.stamp $(COLUMN_BLOCK_DEF) column/merge_def.py; then \
+	  echo "column DEF up to date"; else mkdir -p $(COLUMN_FINAL) $(COLUMN_LOG_DIR) && \
+	  $(PYTHON) column/merge_def.py $(COLUMN_BLOCK_DEF) --out $(COLUMN_DEF) && \
+	  $(STAMP) write $(COLUMN_BUILD)/def.stamp $(COLUMN_BLOCK_DEF) column/merge_def.py; fi
+
+# Streamed as the block's GDS is
+column-gds: column-def
+	@if $(STAMP) check $(COLUMN_BUILD)/gds.stamp $(COLUMN_DEF) scripts/merge_gds.py; then \
+	  echo "column GDS up to date"; else rm -f $(COLUMN_GDS) && \
+	  $(PYTHON) scripts/merge_gds.py --def $(COLUMN_DEF) --platform $(FLOW_HOME)/platforms/asap7 \
+	    --out $(COLUMN_GDS) > $(COLUMN_LOG_DIR)/gds.log 2>&1 && tail -n 1 $(COLUMN_LOG_DIR)/gds.log && \
+	  $(STAMP) write $(COLUMN_BUILD)/gds.stamp $(COLUMN_DEF) scripts/merge_gds.py; fi
+
+# The 1.2 synthesis under the column's wrapper, which holds no logic and is written as plain
+# Verilog
+column-synth: eco12-synth
+	mkdir -p $(dir $(COLUMN_SYNTH))
+	{ cat $(ECO12_SYNTH_NETLIST); echo; sed -E 's/\blogic\b/wire/' column/rtl/haarlem_ce_column.sv; } > $(COLUMN_SYNTH).tmp
+	mv $(COLUMN_SYNTH).tmp $(COLUMN_SYNTH)
+
+# Each half of the merged DEF against the 1.2 DEF, shifted
+column-compare: column-def
+	$(PYTHON) column/compare_halves.py $(COLUMN_BLOCK_DEF) $(COLUMN_DEF) | tee $(COLUMN_BUILD)/compare.txt
+
+# The comparison must fail on a column whose upper half has one wire moved by one M3 track
+check-column-compare-cases: column-def
+	mkdir -p $(COLUMN_BUILD)/cases
+	$(PYTHON) tests/cases/column/move_wire.py $(COLUMN_DEF) $(COLUMN_BUILD)/cases/moved_wire.def
+	! $(PYTHON) column/compare_halves.py $(COLUMN_BLOCK_DEF) $(COLUMN_BUILD)/cases/moved_wire.def \
+	  > $(COLUMN_BUILD)/cases/compare.txt
+	cat $(COLUMN_BUILD)/cases/compare.txt
+	grep -q "u_upper/ net .*: wiring" $(COLUMN_BUILD)/cases/compare.txt
+	grep -qx "column compare: FAIL, 1 differences" $(COLUMN_BUILD)/cases/compare.txt
+
+endif
