@@ -10,7 +10,7 @@ MODEL_FILES := $(wildcard tb/models/*.sv)
 MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem_ce.sv
 BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back
 
-.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case contracts fault-proofs
+.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case contracts contracts-1-2 fault-proofs
 
 all: bench
 
@@ -65,6 +65,10 @@ clean:
 # Unit contracts, checked by binding their checkers into the bench
 contracts: vectors
 	scripts/contract_runs.sh $(BUILD)/contracts $(BENCH_TESTS)
+
+# Unit contracts on the release 1.2 copy, with the APB handshake contract
+contracts-1-2: eco12-vectors
+	scripts/contract_runs_1_2.sh $(BUILD)/contracts_1_2
 
 # Faults that no test can see: proved equal to the RTL, and the proof seen failing on a fault
 # that changes a port
