@@ -25,6 +25,7 @@ include tools/eco.mk
 include eco/eco.mk
 # The 1.2 rules are left out of the 1.1 and 1.2 copies, which hold no eco folder of their own
 -include eco/release_1_2/eco.mk
+-include eco/release_1_2/checks.mk
 include column/column.mk
 
 # Vectors from the reference model
