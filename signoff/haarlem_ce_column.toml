@@ -211,88 +211,3 @@ fails = "bench"
 [[fault]]
 patch = "column/faults/dropped_bus.patch"
 fails = "bench"
-
-# Coverage of the block is measured by the block's own configurations
-[[coverage.exclude]]
-module = "apb_clk_side"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "apb_pclk_side"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "apb_registers"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "carrier_feedthrough"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "clock_gate"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "coef_sram"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "complex_rotator"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "frequency_interpolator"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "grid_buffer"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "grid_engine"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "grid_sram"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "haarlem_ce"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "miso_separator"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "phasor_cordic"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "pilot_locator"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "pilot_queue"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "reset_sync"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "sync_cell"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "tap_window"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "time_interpolator"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
-
-[[coverage.exclude]]
-module = "window_filter"
-reason = "a module of the released 1.2 block, whose own sign-off measures its coverage"
