@@ -10,7 +10,7 @@ COLUMN_SYNTH = $(COLUMN_BUILD)/synth/haarlem_ce_column.v
 COLUMN_LOG_DIR = $(COLUMN_BUILD)/logs
 COLUMN_BLOCK_DEF = $(ECO12_BUILD)/final/haarlem_ce.def
 
-.PHONY: column-layout column-def column-gds column-synth column-compare check-column-compare-cases
+.PHONY: column-layout column-def column-gds column-synth column-compare check-column-compare-cases column-picture
 
 column-layout: column-def column-gds column-synth
 
@@ -35,6 +35,12 @@ column-synth: eco12-synth
 	mkdir -p $(dir $(COLUMN_SYNTH))
 	{ cat $(ECO12_SYNTH_NETLIST); echo; sed -E 's/\blogic\b/wire/' column/rtl/haarlem_ce_column.sv; } > $(COLUMN_SYNTH).tmp
 	mv $(COLUMN_SYNTH).tmp $(COLUMN_SYNTH)
+
+# Picture of the bus band at the seam
+column-picture: column-def
+	COLUMN_DIR=$(COLUMN_BUILD) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -threads 4 \
+	  -gui column/picture_seam.tcl > $(COLUMN_LOG_DIR)/picture_seam.log 2>&1
+	test -s $(COLUMN_BUILD)/seam.jpg
 
 # Each half of the merged DEF against the 1.2 DEF, shifted
 column-compare: column-def

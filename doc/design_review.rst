@@ -391,3 +391,115 @@ faults that were shown.
        net held. Goals of 0 cells added, removed, resized and moved.
      - 1.2 configuration's ``frozen`` (base layers, grid layers) and goals,
        ``equiv``, slack at SS and FF; the route's own comparison of the DEFs
+
+Release 1.3
+-----------
+
+Release 1.3 adds the column check: two release 1.2 instances merged flat and
+signed off as one design, the seam timed across the chip's clock window, and
+eight instances simulated. The plan was read once more by one reviewer who had
+the requirements, the released project, the plan, the draft column limits and
+the sign-off command's help. The first plan held the two instances as hardened
+macros in a column level, and the fixes of S1 to S3 turned it into one flat
+design. Rows F1 to F4 are what the work on the plan found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The DRC deck runs on a drawn fifth of the 10 um windows, weighted by
+       the level's own signal wires. A level of two macros has none at the
+       seam, so the seam windows are drawn at random, and the one that holds
+       51 of the 64 bus bits (x 88.2 to 98.0 um) can be missed. The router's
+       rule check of such a level does not see the instances' wires either.
+     - The column is one flat design made of both routed 1.2 databases, so
+       the router's rule check and LVS see every wire at the seam. The
+       windows on the seam row that each DRC run checked are listed, and
+       further seeds were run.
+     - column sign-off (routing, lvs, drc) and the seam windows of the
+       release record; F4
+   * - S2
+     - high
+     - In a level with no registers the port delays count from the clock at
+       the port, while the block's Liberty arcs include its own insertion, so
+       hold at FF on ``cbus_in_*`` reads -127 to -152 ps. Every port meets a
+       macro pin with no buffer, which fails the electrical check.
+     - In the flat column every port meets the block's own port buffer, and
+       the budgets count from the mean register arrival as in the block's
+       constraints, with the block's budgets locked on the shared ports.
+     - column sign-off (slack, electrical, sdc)
+   * - S3
+     - medium
+     - A ``[[macro]]`` with a netlist turns the levels check off, so a column
+       could pass on a block whose own run failed or never ran.
+     - No hardened macro. An own comparison holds each half of the merged DEF
+       to the released 1.2 DEF, shifted, and fails on a half with one wire
+       moved by one track.
+     - ``make column-compare check-column-compare-cases``, release run
+   * - S4
+     - medium
+     - Survivor 101 of 1.2 (the acknowledge raised while the command still
+       runs) cannot be caught by the bench, which may not reach inside the
+       design, and an extra bench does not count at a release.
+     - The crossing's contract is a bound check of the project's own, with
+       the mutant kept as a fault that the contract catches. Sign-off's
+       control count of 1.2 stays 17 of 20.
+     - ``make contracts-1-2``, in CI and the release run
+   * - S5
+     - medium
+     - The draw changes operators, constants and registers, so it was taken
+       to make no swapped or dropped column connection, and a two-instance
+       draw over the block's RTL would take CI past 20 minutes.
+     - The block is kept unmutated in the column. A swapped and a dropped
+       bus connection are sign-off faults that the column bench catches, and
+       the configurations' CI checks run side by side.
+     - column sign-off (mutants, faults), the CI record; F3
+   * - F1
+     - low
+     - Release 1.2's reroute put four new wires one track from clock via
+       metal: three on M5 at 24 nm against the clock rule's 48 nm, one on
+       M6 at 32 nm against 64 nm. The router held the clock wires with the
+       technology's spacing only, so its rule check and DRC pass.
+     - None in 1.3, which ships the 1.2 block as it is. The check of the
+       rerouted nets against the clock rule stays in the release run as a
+       listed miss until a metal fix of the three nets is released.
+     - ``make eco12-clock-spacing`` (fails on 1.2, as listed) and its bad
+       case
+   * - F2
+     - low
+     - The 1.2 RTL lets a ``COEF_DATA`` write complete while a configuration
+       push after ``rst_n`` holds the request up, so ``coef_data`` changes
+       under the request. Only coefficient commands read the word, so no
+       outcome changes, but the crossing's "held while the request is up"
+       does not hold for that word.
+     - None. The contract's comment states the case, and no bench run
+       writes ``COEF_DATA`` during a push.
+     - a short bench of the register block alone, which was not kept
+   * - F3
+     - medium
+     - The column's draw does change connections: it inverts or sticks the
+       inputs of the two instances at their pins. Five of the 30 drawn fell
+       on ``scan_in`` pins, which the block's RTL leaves unread (the chains
+       are stitched after placement), so no RTL test can catch them and the
+       draw stood at 25 of 30.
+     - The scan inputs are named unread inputs of the column with that
+       reason. The chains themselves are checked by the scan shift
+       simulation of each instance's netlist.
+     - column sign-off (mutants, structure)
+   * - F4
+     - medium
+     - The draw of DRC windows favours windows with many signal wires. The
+       seam row holds the two core margins and the bus band only, so a draw
+       of 295 of the 1,475 windows took one or no seam window, and covering
+       all 25 would take tens of runs of about an hour each.
+     - The seam windows that each run checked are listed, and those left
+       unchecked are named with this reason. LVS and the router's rule
+       check cover every shape at the seam.
+     - the seam windows in the release record

@@ -474,6 +474,12 @@ the synchronized request has arrived. The raw ``rst_n`` also reaches the
 ``pclk`` side through a ``sync_cell``, so that an access ends with
 ``apb_pslverr`` instead of waiting for a domain in reset.
 
+The carrier feedthrough register has no reset and sits on the free ``clk``,
+ahead of every clock gate, so a reset of one instance alone, by ``rst_n`` or
+``presetn``, leaves the bus through it to the instances above unchanged. The
+column bench resets each instance alone in mid-burst and checks the bus out
+of the column against the bus in, two cycles earlier, in every bit.
+
 From release 1.2 the ``clk`` side's answer (its acknowledge and
 ``answer_error``) has no reset. ``answer_error`` is set when the ``clk`` side
 takes a request and cleared at the edge at which the command takes effect,

@@ -26,6 +26,7 @@ step() {
 step model make model-test eco-model-test eco12-model-test
 step vectors make vectors
 step signoff make signoff-ci
+step column-eight make column8-short
 step flow make placed
 step equivalence make equiv equiv-placed
 step early make early

@@ -62,6 +62,12 @@ what = "unread_input"
 names = ["apb_lower_paddr[0]", "apb_lower_paddr[1]", "apb_upper_paddr[0]", "apb_upper_paddr[1]"]
 reason = "registers are 32-bit words, so byte-address bits 1:0 are ignored as the interface states"
 
+# Scan inputs of both instances
+[[allow]]
+what = "unread_input"
+names = ["scan_lower_in*", "scan_upper_in*"]
+reason = "the block's RTL leaves scan_in unread, since its chains are stitched after placement; the layout's chains are checked by the scan shift simulation of each instance"
+
 # Crossings between pclk and clk, the same in each instance
 [[crossing]]
 scheme = "reset"
@@ -117,93 +123,12 @@ scheme = "qualified"
 from = ["u_upper/u_registers.u_clk_side.answer_word", "u_upper/u_registers.u_clk_side.answer_coef", "u_upper/u_registers.u_clk_side.answer_error"]
 reason = "the clk side holds its answer while the acknowledge is up, and the pclk side takes it only after the synchronized acknowledge"
 
-# The block's modules are drawn by the block's own configurations, and the column adds only
-# connections, which the faults below plant
-[[mutants.keep]]
-module = "apb_clk_side"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "apb_pclk_side"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "apb_registers"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "carrier_feedthrough"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "coef_sram"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "complex_rotator"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "frequency_interpolator"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "grid_buffer"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "grid_engine"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "grid_sram"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
+# The block is drawn by the block's own configurations, and the column adds only connections,
+# which the faults below plant. Keeping the block's top keeps every module under it.
 [[mutants.keep]]
 module = "haarlem_ce"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
+reason = "the released 1.2 block, whose own sign-off draws its mutants"
 
-[[mutants.keep]]
-module = "miso_separator"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "phasor_cordic"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "pilot_locator"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "pilot_queue"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "reset_sync"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "sync_cell"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "tap_window"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "time_interpolator"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "window_filter"
-reason = "a module of the released 1.2 block, whose own sign-off draws its mutants"
-
-# Connection faults of the column, which the bench must see at the bus and in the estimates
 [[fault]]
 patch = "column/faults/swapped_bus.patch"
 fails = "bench"
