@@ -26,6 +26,7 @@ include eco/eco.mk
 # The 1.2 rules are left out of the 1.1 and 1.2 copies, which hold no eco folder of their own
 -include eco/release_1_2/eco.mk
 -include eco/release_1_2/checks.mk
+-include eco/release_1_4/eco.mk
 include column/column.mk
 include column/bench.mk
 
