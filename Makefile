@@ -29,6 +29,7 @@ include eco/eco.mk
 -include eco/release_1_4/eco.mk
 include column/column.mk
 include column/bench.mk
+include column/seam.mk
 
 # Vectors from the reference model
 vectors:

@@ -10,7 +10,7 @@ COLUMN_SYNTH = $(COLUMN_BUILD)/synth/haarlem_ce_column.v
 COLUMN_LOG_DIR = $(COLUMN_BUILD)/logs
 COLUMN_BLOCK_DEF = $(ECO12_BUILD)/final/haarlem_ce.def
 
-.PHONY: column-layout column-def column-gds column-synth column-compare check-column-compare-cases column-picture
+.PHONY: column-layout column-def column-gds column-synth column-compare check-column-compare-cases column-picture column-scan-unread check-column-scan-unread-cases
 
 column-layout: column-def column-gds column-synth
 
@@ -55,5 +55,21 @@ check-column-compare-cases: column-def
 	cat $(COLUMN_BUILD)/cases/compare.txt
 	grep -q "u_upper/ net .*: wiring" $(COLUMN_BUILD)/cases/compare.txt
 	grep -qx "column compare: FAIL, 1 differences" $(COLUMN_BUILD)/cases/compare.txt
+
+# The block's RTL reads none of its scan inputs, which the column's mutants at those pins rest on
+COLUMN_SCAN_UNREAD = read_slang -top haarlem_ce $(1) $(shell cat tb/models.f); hierarchy -top haarlem_ce; proc; \
+  flatten; opt_clean; select -assert-none w:scan_in %co1 c:* %i
+
+column-scan-unread: eco12-source
+	yosys -q -p "$(call COLUMN_SCAN_UNREAD,$(COLUMN_RTL))" && echo "scan inputs: unread by the 1.2 RTL"
+
+# The check must fail on a block whose scan outputs are its scan inputs gated by scan_en
+check-column-scan-unread-cases: eco12-source
+	mkdir -p $(COLUMN_BUILD)/cases
+	sed "s/assign scan_out = '0;/assign scan_out = scan_in \& {16{scan_en}};/" $(ECO12_SOURCE)/rtl/haarlem_ce.sv > $(COLUMN_BUILD)/cases/haarlem_ce.sv
+	! grep -q "assign scan_out = '0;" $(COLUMN_BUILD)/cases/haarlem_ce.sv
+	! yosys -q -p "$(call COLUMN_SCAN_UNREAD,$(filter-out %/haarlem_ce.sv,$(COLUMN_RTL)) $(COLUMN_BUILD)/cases/haarlem_ce.sv)" \
+	  > $(COLUMN_BUILD)/cases/scan_unread.log 2>&1
+	grep -q "Assertion failed: selection is not empty" $(COLUMN_BUILD)/cases/scan_unread.log
 
 endif

@@ -22,7 +22,7 @@ step() {
     failures+=("$name")
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|def compare|router check|rule check|antenna|wiring|all passed|[0-9]+ failed)' \
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|def compare|router check|rule check|antenna|wiring|clock spacing|column compare|seam sweep|contracts|eight|scan inputs|all passed|[0-9]+ failed)' \
     "build/signoff/$name.log" | head -n 60
 }
 
@@ -71,6 +71,23 @@ step eco12-routed-timing cat $eco12/haarlem_ce_timing.txt
 step eco12-changed-paths make eco12-changed-paths
 step eco12-abutment make eco12-abutment
 step eco12-handoff make eco12-handoff
+
+step eco12-change-nets make eco12-change-nets
+step eco12-clock-spacing-cases make check-eco12-clock-spacing-cases
+step eco12-clock-spacing make eco12-clock-spacing
+step eco12-contracts make contracts-1-2
+
+# The metal fix prepared for release 1.4, not yet signed off: its route and the clock spacing
+step eco14-route make eco14-layout eco14-route-check eco14-clock-spacing check-eco14-clock-spacing-start
+
+# Release 1.3: two 1.2 instances merged flat into the column, its sign-off, the seam swept
+# across the clock window, and the bus through eight instances
+step column-layout make column-layout column-picture
+step column-compare make column-compare check-column-compare-cases
+step column-scan-unread make column-scan-unread check-column-scan-unread-cases
+step column-signoff signoff run signoff/haarlem_ce_column.toml --out build/signoff/column "$@"
+step column-seam-sweep make column-seam-sweep check-column-seam-cases
+step column-eight make column8-full
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
