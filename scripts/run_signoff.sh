@@ -85,7 +85,8 @@ step eco14-route make eco14-layout eco14-route-check eco14-clock-spacing check-e
 step column-layout make column-layout column-picture
 step column-compare make column-compare check-column-compare-cases
 step column-scan-unread make column-scan-unread check-column-scan-unread-cases
-step column-signoff signoff run signoff/haarlem_ce_column.toml --out build/signoff/column "$@"
+# Ten cores: each timing session of the column holds about 3 GB beside the command's own 19 GB
+step column-signoff signoff run signoff/haarlem_ce_column.toml -j 10 --out build/signoff/column "$@"
 step column-seam-sweep make column-seam-sweep check-column-seam-cases
 step column-eight make column8-full
 
