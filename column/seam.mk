@@ -19,8 +19,8 @@ SEAM_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 # Sessions
 # One per mode and corner, because with several corners loaded the clock latencies mix corners. Each
-# holds a few GB, so the four run two at a time.
-seam_sessions = $(MAKE) --no-print-directory -j2 -f column/seam.mk SEAM_DIR=$(1) SEAM_WINDOW=$(2) \
+# holds about 2.5 GB, so the four run side by side.
+seam_sessions = $(MAKE) --no-print-directory -j4 -f column/seam.mk SEAM_DIR=$(1) SEAM_WINDOW=$(2) \
   COLUMN_SIGNOFF=$(COLUMN_SIGNOFF) column-seam-sessions
 
 seam_report = $(PYTHON) column/seam_report.py $(1) --signoff $(COLUMN_SIGNOFF) --window $(2) \

@@ -283,7 +283,7 @@ close $table
 close $reports
 
 } message]} {
-  puts "seam session: FAIL, $mode $corner: $message"
+  puts "seam session: FAIL, [lmap name {SEAM_MODE SEAM_CORNER} { expr {[info exists ::env($name)] ? $::env($name) : "?"} }]: $message"
   exit 1
 }
 puts "seam session: done, $mode $corner in [expr {[clock seconds] - $started}] s"

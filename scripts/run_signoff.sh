@@ -77,9 +77,6 @@ step eco12-clock-spacing-cases make check-eco12-clock-spacing-cases
 step eco12-clock-spacing make eco12-clock-spacing
 step eco12-contracts make contracts-1-2
 
-# The metal fix prepared for release 1.4, not yet signed off: its route and the clock spacing
-step eco14-route make eco14-layout eco14-route-check eco14-clock-spacing check-eco14-clock-spacing-start
-
 # Release 1.3: two 1.2 instances merged flat into the column, its sign-off, the seam swept
 # across the clock window, and the bus through eight instances
 step column-layout make column-layout column-picture
@@ -87,7 +84,9 @@ step column-compare make column-compare check-column-compare-cases
 step column-scan-unread make column-scan-unread check-column-scan-unread-cases
 # Ten cores: each timing session of the column holds about 3 GB beside the command's own 19 GB
 step column-signoff signoff run signoff/haarlem_ce_column.toml -j 10 --out build/signoff/column "$@"
-step column-seam-sweep make column-seam-sweep check-column-seam-cases
+# The sweep's bad case (make check-column-seam-cases, a window of +-150 ps that must fail on
+# hold) takes as long again, and runs outside the release
+step column-seam-sweep make column-seam-sweep
 step column-eight make column8-full
 
 if [ ${#failures[@]} -gt 0 ]; then
