@@ -118,17 +118,11 @@ scheme = "qualified"
 from = ["u_upper/u_registers.u_clk_side.answer_word", "u_upper/u_registers.u_clk_side.answer_coef", "u_upper/u_registers.u_clk_side.answer_error"]
 reason = "the clk side holds its answer while the acknowledge is up, and the pclk side takes it only after the synchronized acknowledge"
 
-# The block is drawn by the block's own configurations. The column holds no operator, constant or
-# register, and the draw's only points in it are the instances' input pins, a sixth of which are
-# scan inputs that the block's RTL leaves unread. Its connections are covered by the bench, which
-# checks every bus, estimate and APB bit of both instances, and by the faults below.
+# The block is drawn by the block's own configurations, and the column adds only connections,
+# which the faults below plant. Keeping the block's top keeps every module under it.
 [[mutants.keep]]
 module = "haarlem_ce"
 reason = "the released 1.2 block, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "haarlem_ce_column"
-reason = "a wrapper of connections only, whose mutants at the instances' scan_in pins no RTL test can see, since the block's RTL leaves scan_in unread; the swapped and dropped bus faults below stand for its connections"
 
 [[fault]]
 patch = "column/faults/swapped_bus.patch"
