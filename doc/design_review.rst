@@ -469,7 +469,9 @@ design. Rows F1 to F4 are what the work on the plan found.
        technology's spacing only, so its rule check and DRC pass.
      - None in 1.3, which ships the 1.2 block as it is. The check of the
        rerouted nets against the clock rule stays in the release run as a
-       listed miss until a metal fix of the three nets is released.
+       listed miss until a metal fix of the three nets is released. The fix
+       is prepared in ``eco/release_1_4`` and passes the check, but is not
+       signed off.
      - ``make eco12-clock-spacing`` (fails on 1.2, as listed) and its bad
        case
    * - F2
@@ -489,17 +491,21 @@ design. Rows F1 to F4 are what the work on the plan found.
        on ``scan_in`` pins, which the block's RTL leaves unread (the chains
        are stitched after placement), so no RTL test can catch them and the
        draw stood at 25 of 30.
-     - The scan inputs are named unread inputs of the column with that
-       reason. The chains themselves are checked by the scan shift
-       simulation of each instance's netlist.
-     - column sign-off (mutants, structure)
+     - None within sign-off: the draw cannot be told that the inputs are
+       unread, and it refuses to keep the column's own top. The item is a
+       ``tool:`` row in ``signoff/pending``, and an own check shows that no
+       cell of the 1.2 RTL reads ``scan_in``. The chains themselves are
+       checked by the scan shift simulation of each instance's netlist.
+     - ``make column-scan-unread check-column-scan-unread-cases``; column
+       sign-off (mutants, open)
    * - F4
      - medium
      - The draw of DRC windows favours windows with many signal wires. The
        seam row holds the two core margins and the bus band only, so a draw
-       of 295 of the 1,475 windows took one or no seam window, and covering
-       all 25 would take tens of runs of about an hour each.
+       of 295 of the 1,475 windows took none to three seam windows, and
+       covering all 25 would take tens of runs of about an hour each.
      - The seam windows that each run checked are listed, and those left
-       unchecked are named with this reason. LVS and the router's rule
-       check cover every shape at the seam.
+       unchecked are named with this reason. Six of the 25 were checked, by
+       the release run and seeds 2 and 3, and the bus band's two were not.
+       LVS and the router's rule check cover every shape at the seam.
      - the seam windows in the release record

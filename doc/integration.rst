@@ -147,6 +147,48 @@ the register from which the port budgets are counted, which is the one
 nearest the mean clock arrival and moves with the extracted wires. The pool
 left for a later fix is 178 spare gates and all 19 spare flops.
 
+Release 1.3
+-----------
+
+Release 1.3 ships the 1.2 block unchanged and adds the column check: two
+instances merged flat into one design of 105,264 synthesized cells, as the
+demodulator stacks them, and signed off as one level, so that the router's
+rule check, DRC, LVS and timing with extracted parasitics see both instances'
+wires at the seam. Figures of the column come from the release run of 1.3
+(run record Release 1.3), unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - router's rule check and opens, shorts and wires outside the die over
+       the whole column
+     - none
+   * - LVS of the column's GDS, metal and vias traced to every pin of both
+       instances and their supplies
+     - passed
+   * - DRC of the windows that the seam crosses
+     - the windows that the runs drew, in the run record; most of the 25 were
+       not drawn
+   * - the bus through two instances, each with its own channel, APB and
+       resets, and through eight
+     - bit-exact against the model; the bus out equal to the bus in two and
+       eight cycles earlier
+   * - M9 supply straps across the seam
+     - joined in metal, one ``VDD`` and one ``VSS``; static drop 0.86% on the
+       worse rail with both instances' power
+
+The flat sign-off tightens the ``clk`` window between neighbouring instances.
+The abutment check reads the block's Liberty models, whose clock-to-output
+arcs carry no OCV derate, while sign-off derates the launch clock and path
+by 5%. Timed flat, hold at FF across the seam fails once the upper
+instance's clock arrives more than 100.1 ps after the lower one's, against
+112.8 ps from the models, and setup at SS once it arrives more than 539.0 ps
+before it, against 564.4 ps. The ±60 ps window still holds, with 40.1 ps of
+hold and 479.0 ps of setup to spare (section The carrier-bus seam). Nothing
+else changes for the chip.
+
 The column
 ----------
 
@@ -334,6 +376,38 @@ the SS and FF models against this window.
 
 Within ±60 ps the check gives a worst setup slack of +504.4 ps at SS and a
 worst hold slack of +52.8 ps at FF.
+
+From release 1.3 the seam is also timed flat: two instances merged into one
+design, with the parasitics that sign-off extracts across the seam and the
+``clk`` arrival at the upper instance moved from -60 to +60 ps and beyond in
+10 ps steps (``make column-seam-sweep``, one session a mode and corner). The
+worst bits are those of the models, and the bounds are tighter, because the
+models' clock-to-output arcs leave out the 5% OCV derate that sign-off puts on
+the launch clock and path. The derate moves the setup bound by 23.2 of its
+25.3 ps and the hold bound by 13.1 ps, and the clock ports' driver and the
+link wire make up the rest (2.1 ps and -0.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flat column
+     - models
+   * - bound on t_lower - t_upper, setup at SS (``index[6]``)
+     - 539.0 ps
+     - 564.4 ps
+   * - bound on t_upper - t_lower, hold at FF (``header[12]``)
+     - 100.1 ps
+     - 112.8 ps
+   * - worst setup slack within ±60 ps
+     - +479.0 ps
+     - +504.4 ps
+   * - worst hold slack within ±60 ps
+     - +40.1 ps
+     - +52.8 ps
+
+The chip's window of ±60 ps therefore holds with 40.1 ps of hold to spare,
+and the largest window is ±100.1 ps.
 
 At the ends of the column the chip's paths into the bottom instance's
 ``cbus_in_*`` and out of the top instance's ``cbus_out_*`` have the 650 ps
@@ -728,16 +802,25 @@ What was run and what was not
      - passed, release run
    * - hand-off folder against its manifest (``make handoff check-handoff``)
      - passed, release run
-   * - DRC and LVS of two abutted instances, or of the M9 seam
-     - not run
-   * - chip-level timing, with the models or the netlist and SPEF
-     - not run
+   * - two abutted instances merged flat: router's rule check, LVS, timing
+       across the seam with extracted parasitics, power and IR drop, gate
+       simulation of the column bench
+     - passed, release run 1.3
+   * - DRC of two abutted instances at the seam
+     - run on the windows that the draws took (one of the 25 seam windows in
+       the release run), the rest not run
+   * - the seam across the ``clk`` window between two instances, flat
+     - passed within ±60 ps, release run 1.3
+   * - chip-level timing of the whole column, with the models or the netlist
+       and SPEF
+     - not run; two instances timed flat
    * - DRC and LVS of the notch with the synchronizer in it
      - not run
    * - IR drop of the chip's grid with eight instances, dynamic drop and
        current density
      - not run
    * - simulation of more than one instance
-     - not run
+     - two instances (column bench, RTL and both netlists in sign-off) and
+       eight (RTL), release run 1.3
    * - scan capture, pattern generation and SRAM test
      - not run

@@ -215,3 +215,37 @@ in the file named in the first column.
      - 0
      - 0
      - 11,588
+   * - ``column_first.rst`` (partial)
+     - working checkout at ``2079069``
+     - column merged flat, ``--only`` layout, decks and timing: placement,
+       equiv, crossings, LVS, electrical and slack of the column passed
+     - 128,978 (two instances)
+     - +57.1 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 23,176
+   * - ``column_first.rst`` (whole, ``--record``)
+     - working checkout at ``dc5c504``
+     - whole sign-off of the column, 27 checks passed, mutants failed (a
+       keep list that matched no instance, then 25 of 30)
+     - 128,978
+     - +57.1 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 23,176
+   * - ``release_1_3.rst``
+     - ``85c03cf``, fresh clone
+     - 1.0, 1.1, 1.2 and the column rebuilt, GDS and whole sign-off of the
+       four with ``--release``: SIGNOFF PASS for 1.0, 1.1 and 1.2, SIGNOFF
+       FAIL for the column (mutants, a configuration entry); 46 of 48 steps
+     - 128,978 (column)
+     - +57.1 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 23,176
