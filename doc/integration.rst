@@ -807,8 +807,8 @@ What was run and what was not
        simulation of the column bench
      - passed, release run 1.3
    * - DRC of two abutted instances at the seam
-     - run on the windows that the draws took (one of the 25 seam windows in
-       the release run), the rest not run
+     - run on the windows that the draws took: six of the 25 seam windows,
+       by the release run and two further seeds; the rest not run
    * - the seam across the ``clk`` window between two instances, flat
      - passed within ±60 ps, release run 1.3
    * - chip-level timing of the whole column, with the models or the netlist
