@@ -61,3 +61,18 @@ haarlem_ce_eco12,setup_slack_ns,0.057515
 haarlem_ce_eco12,synth_cells,52632
 haarlem_ce_eco12,timed_endpoints,72964
 haarlem_ce_eco12,wire_length_um,558191
+haarlem_ce_eco14,bench_latency_cycles,136
+haarlem_ce_eco14,bench_symbol_cycles,27977
+haarlem_ce_eco14,cell_area_um2,11588.1
+haarlem_ce_eco14,core_area_um2,70861.4
+haarlem_ce_eco14,die_area_um2,72020.9
+haarlem_ce_eco14,excepted_endpoints,1316
+haarlem_ce_eco14,exceptions,20
+haarlem_ce_eco14,hold_slack_ns,0.009567
+haarlem_ce_eco14,max_delays_ns,6.5
+haarlem_ce_eco14,period_ns,1
+haarlem_ce_eco14,power_mw,92.5835
+haarlem_ce_eco14,setup_slack_ns,0.057308
+haarlem_ce_eco14,synth_cells,52632
+haarlem_ce_eco14,timed_endpoints,72964
+haarlem_ce_eco14,wire_length_um,558183

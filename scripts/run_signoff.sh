@@ -77,7 +77,26 @@ step eco12-clock-spacing-cases make check-eco12-clock-spacing-cases
 step eco12-clock-spacing make eco12-clock-spacing
 step eco12-contracts make contracts-1-2
 
-# Release 1.3: two 1.2 instances merged flat into the column, its sign-off, the seam swept
+# Release 1.4: three nets of the 1.2 block routed again to the clock rule's spacing, with the same
+# checks and those of the route. The 1.2 step above keeps its failure, since the 1.2 DEF stays as
+# released; the start check below holds it to exactly the three nets that 1.4 routes again.
+eco14=build/haarlem_ce_eco14/final
+step eco14-layout make eco14-views
+step eco14-signoff signoff run signoff/haarlem_ce_eco14.toml --out build/signoff/eco14 "$@"
+step eco14-route-check make eco14-route-check check-eco14-route-cases
+step eco14-scan-shift make eco14-scan-shift
+step eco14-clock-trees grep -qx 'clock trees: pass' build/haarlem_ce_eco14/reports/clock_final.txt
+step eco14-clock-corners make eco14-clock-corners
+step eco14-floorplan make eco14-floorplan
+step eco14-views make eco14-check-views
+step eco14-slvt-share python3 scripts/slvt_share.py $eco14/haarlem_ce.v
+step eco14-routed-timing cat $eco14/haarlem_ce_timing.txt
+step eco14-changed-paths make eco14-changed-paths eco14-rerouted-paths
+step eco14-abutment make eco14-abutment
+step eco14-handoff make eco14-handoff
+step eco14-clock-spacing make eco14-clock-spacing check-eco14-clock-spacing-start
+
+# Release 1.3: two 1.4 instances merged flat into the column, its sign-off, the seam swept
 # across the clock window, and the bus through eight instances
 step column-layout make column-layout column-picture
 step column-compare make column-compare check-column-compare-cases

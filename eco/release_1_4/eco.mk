@@ -73,6 +73,36 @@ $(ECO14_BUILD)/reports/route_check.txt: $(ECO14_FINAL_DEF) $(ECO12_DIR)/route_ch
 
 eco14-route-check: $(ECO14_BUILD)/reports/route_check.txt
 
+eco14-views: eco14-layout
+	$(ECO14_MAKE) views
+
+eco14-handoff: eco14-views
+	$(ECO14_MAKE) handoff check-handoff
+
+# The project's own checks of the targets, on release 1.4. The netlist is that of 1.2, so the
+# checks of the synthesis (reset check, scan inputs) are not repeated here.
+.PHONY: eco14-views eco14-handoff eco14-scan-shift eco14-floorplan eco14-clock-corners eco14-check-views \
+  eco14-abutment eco14-picture
+eco14-scan-shift: eco14-layout
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO14_FINAL_DEF:.def=.v) SCAN_CHAINS=$(ECO14_BUILD)/scan_chains.tsv \
+	  DFT_BUILD=$(BUILD)/dft_eco14
+
+eco14-floorplan: eco14-layout
+	$(PYTHON) scripts/check_floorplan.py $(ECO14_FINAL_DEF) --settings flow/settings.tcl \
+	  --chains $(ECO14_BUILD)/scan_chains.tsv
+
+eco14-clock-corners: eco14-layout
+	$(ECO14_MAKE) clock-corners
+
+eco14-check-views: eco14-views
+	$(ECO14_MAKE) check-views
+
+eco14-abutment: eco14-views
+	$(ECO14_MAKE) check-abutment
+
+eco14-picture: eco14-layout
+	$(ECO14_MAKE) picture-routed
+
 # Clock spacing
 # Against 1.2, the nets of the 1.2 change with the rerouted ones, so that a shape is new when
 # this release drew it. Against 1.1, the 1.2 change alone, so that every wire of both
