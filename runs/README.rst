@@ -249,3 +249,14 @@ in the file named in the first column.
      - 0
      - 0
      - 23,176
+   * - ``eco_1_4.rst``
+     - working checkout at ``d2157a6``
+     - three nets of the 1.2 block routed again to the clock rule, views and
+       whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - 64,489
+     - +57.3 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,588
