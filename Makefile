@@ -57,10 +57,12 @@ signoff-ci: vectors eco-vectors eco12-vectors column-vectors
 	  > $(SIGNOFF_CI)/ci_eco12.log 2>&1 & eco12=$$!; \
 	signoff run signoff/haarlem_ce_column.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/ci_column \
 	  > $(SIGNOFF_CI)/ci_column.log 2>&1 & column=$$!; \
+	signoff run signoff/haarlem_ce_eco14.toml --only lock,design --out $(SIGNOFF_CI)/ci_eco14 \
+	  > $(SIGNOFF_CI)/ci_eco14.log 2>&1 & eco14=$$!; \
 	failed=0; \
-	for job in block:$$block eco:$$eco eco12:$$eco12 column:$$column; do \
+	for job in block:$$block eco:$$eco eco12:$$eco12 column:$$column eco14:$$eco14; do \
 	  wait $${job#*:} || failed=1; done; \
-	for log in ci ci_eco ci_eco12 ci_column; do echo "== $$log"; cat $(SIGNOFF_CI)/$$log.log; done; \
+	for log in ci ci_eco ci_eco12 ci_column ci_eco14; do echo "== $$log"; cat $(SIGNOFF_CI)/$$log.log; done; \
 	exit $$failed
 
 # The whole sign-off from this checkout, with the project's own checks

@@ -1,5 +1,5 @@
-# The column: two release 1.2 instances merged flat from the routed 1.2 block, for the seam's
-# sign-off, and its own checks
+# The column: two instances merged flat from the routed block of release 1.4 (the 1.2 netlist,
+# with three nets routed again to the clock rule), for the seam's sign-off, and its own checks
 ifndef ECO_VIEWS
 
 COLUMN_BUILD = $(BUILD)/column
@@ -8,14 +8,14 @@ COLUMN_DEF = $(COLUMN_FINAL)/haarlem_ce_column.def
 COLUMN_GDS = $(COLUMN_FINAL)/haarlem_ce_column.gds
 COLUMN_SYNTH = $(COLUMN_BUILD)/synth/haarlem_ce_column.v
 COLUMN_LOG_DIR = $(COLUMN_BUILD)/logs
-COLUMN_BLOCK_DEF = $(ECO12_BUILD)/final/haarlem_ce.def
+COLUMN_BLOCK_DEF = $(ECO14_FINAL_DEF)
 
 .PHONY: column-layout column-def column-gds column-synth column-compare check-column-compare-cases column-picture column-scan-unread check-column-scan-unread-cases
 
 column-layout: column-def column-gds column-synth
 
-# Both halves from the routed 1.2 DEF, merged again when it or the script changes
-column-def: eco12-layout
+# Both halves from the routed 1.4 DEF, merged again when it or the script changes
+column-def: eco14-layout
 	@if $(STAMP) check $(COLUMN_BUILD)/def.stamp $(COLUMN_BLOCK_DEF) column/merge_def.py; then \
 	  echo "column DEF up to date"; else mkdir -p $(COLUMN_FINAL) $(COLUMN_LOG_DIR) && \
 	  $(PYTHON) column/merge_def.py $(COLUMN_BLOCK_DEF) --out $(COLUMN_DEF) && \
@@ -29,7 +29,7 @@ column-gds: column-def
 	    --out $(COLUMN_GDS) > $(COLUMN_LOG_DIR)/gds.log 2>&1 && tail -n 1 $(COLUMN_LOG_DIR)/gds.log && \
 	  $(STAMP) write $(COLUMN_BUILD)/gds.stamp $(COLUMN_DEF) scripts/merge_gds.py; fi
 
-# The 1.2 synthesis under the column's wrapper, which holds no logic and is written as plain
+# The 1.2 synthesis, which 1.4 keeps, under the column's wrapper, which holds no logic and is written as plain
 # Verilog
 column-synth: eco12-synth
 	mkdir -p $(dir $(COLUMN_SYNTH))
@@ -42,7 +42,7 @@ column-picture: column-def
 	  -gui column/picture_seam.tcl > $(COLUMN_LOG_DIR)/picture_seam.log 2>&1
 	test -s $(COLUMN_BUILD)/seam.jpg
 
-# Each half of the merged DEF against the 1.2 DEF, shifted
+# Each half of the merged DEF against the 1.4 DEF, shifted
 column-compare: column-def
 	$(PYTHON) column/compare_halves.py $(COLUMN_BLOCK_DEF) $(COLUMN_DEF) | tee $(COLUMN_BUILD)/compare.txt
 

@@ -23,14 +23,14 @@ haarlem_ce_column,core_area_um2,142247
 haarlem_ce_column,die_area_um2,144042
 haarlem_ce_column,excepted_endpoints,2632
 haarlem_ce_column,exceptions,20
-haarlem_ce_column,hold_slack_ns,0.009566
+haarlem_ce_column,hold_slack_ns,0.009564
 haarlem_ce_column,max_delays_ns,6.5
 haarlem_ce_column,period_ns,1
 haarlem_ce_column,power_mw,160.789
-haarlem_ce_column,setup_slack_ns,0.057077
+haarlem_ce_column,setup_slack_ns,0.057079
 haarlem_ce_column,synth_cells,105264
 haarlem_ce_column,timed_endpoints,145800
-haarlem_ce_column,wire_length_um,1.11638e+06
+haarlem_ce_column,wire_length_um,1.11637e+06
 haarlem_ce_eco,bench_latency_cycles,136
 haarlem_ce_eco,bench_symbol_cycles,27977
 haarlem_ce_eco,cell_area_um2,11588.1

@@ -1,4 +1,5 @@
-# Sign-off configuration of the column: two release 1.2 instances abutted and merged flat
+# Sign-off configuration of the column: two instances of the release 1.4 block (the 1.2 netlist)
+# abutted and merged flat
 include = "signoff/haarlem_ce_column.limits.toml"
 design = "column/design.json"
 
