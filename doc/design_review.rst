@@ -467,13 +467,14 @@ design. Rows F1 to F4 are what the work on the plan found.
        metal: three on M5 at 24 nm against the clock rule's 48 nm, one on
        M6 at 32 nm against 64 nm. The router held the clock wires with the
        technology's spacing only, so its rule check and DRC pass.
-     - None in 1.3, which ships the 1.2 block as it is. The check of the
-       rerouted nets against the clock rule stays in the release run as a
-       listed miss until a metal fix of the three nets is released. The fix
-       is prepared in ``eco/release_1_4`` and passes the check, but is not
-       signed off.
+     - Release 1.4 routes the three nets again on the routed 1.2 block,
+       with every other net held and the clock nets' shapes grown by the
+       rule's extra spacing in the routing session. It gives SIGNOFF PASS,
+       and the column is built on it. The check on the 1.2 DEF stays a
+       listed miss, since that DEF is released.
      - ``make eco12-clock-spacing`` (fails on 1.2, as listed) and its bad
-       case
+       case; ``make eco14-clock-spacing check-eco14-clock-spacing-start``;
+       the 1.4 sign-off (run record Release 1.4)
    * - F2
      - low
      - The 1.2 RTL lets a ``COEF_DATA`` write complete while a configuration

@@ -189,6 +189,60 @@ before it, against 564.4 ps. The ±60 ps window still holds, with 40.1 ps of
 hold and 479.0 ps of setup to spare (section The carrier-bus seam). Nothing
 else changes for the chip.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only fix of the routed 1.2 block, found by the checks
+of release 1.3. The 1.2 reroute left four wires of three nets one track from
+the via metal of clock nets, closer than the clock rule's double spacing: 24 nm
+on M5 and 32 nm on M6, against 48 and 64 nm. The technology's spacing was
+met, so DRC and the router's rule check were clean. 1.4 routes the three
+nets again with every other net held, and their new wires keep the clock
+rule. Figures of 1.4 come from its sign-off run on the working build (run
+record Release 1.4: the clock rule around the 1.2 reroute), since no release
+run from a fresh clone has included it yet. The column of release 1.3 is
+built on the 1.4 block from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.4
+   * - function, netlist, scan chains
+     - as released
+     - those of 1.2
+   * - masks
+     - as released
+     - M1 to M7 and V1 to V6 change in the wiring of three nets; the base
+       layers and M8, M9, V7 and V8 are those of 1.2
+   * - cells
+     - 64,489 routed
+     - the same, none added, removed, resized or moved
+   * - setup at SS, hold at FF
+     - +57.5 ps, +9.6 ps
+     - +57.3 ps, +9.6 ps
+   * - ``clk`` insertion and skew at SS, TT, FF
+     - 317.2 / 38.4, 247.2 / 31.0, 210.1 / 31.9 ps
+     - the same
+   * - power and static IR drop
+     - 92.6 mW; 0.90% worst rail
+     - 92.6 mW; 0.90% worst rail
+   * - Liberty agreement
+     - 1,886 arcs per corner, worst 1.3 ps
+     - 1,886 arcs per corner, worst 1.3 ps
+   * - carrier-bus seam
+     - largest ±112.8 ps from the models
+     - unchanged, largest ±112.8 ps from the models
+   * - hand-off folder
+     - ``build/haarlem_ce_eco12/handoff``, release 1.2
+     - ``build/haarlem_ce_eco14/handoff``, release 1.4
+
+The netlists and the pin order are the same files as in 1.2. The GDS, the
+LEF abstract's obstructions, the SPEF and the Liberty models differ from 1.2
+because of the rerouted nets, and the SDCs of the views only in the register
+from which the port budgets are counted. The spare pool is that of 1.2.
+
 The column
 ----------
 
