@@ -506,7 +506,10 @@ design. Rows F1 to F4 are what the work on the plan found.
        of 295 of the 1,475 windows took none to three seam windows, and
        covering all 25 would take tens of runs of about an hour each.
      - The seam windows that each run checked are listed, and those left
-       unchecked are named with this reason. Six of the 25 were checked, by
-       the release run and seeds 2 and 3, and the bus band's two were not.
-       LVS and the router's rule check cover every shape at the seam.
-     - the seam windows in the release record
+       unchecked are named with this reason. Seeds were chosen by their
+       draws, read from runs stopped before the deck started: 20 of the 25
+       were checked, both bus-band windows among them, and the five that
+       none of 56 draws took were not. LVS and the router's rule check
+       cover every shape at the seam.
+     - the seam windows in the release record and in the run record of the
+       column on 1.4

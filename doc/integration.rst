@@ -169,8 +169,12 @@ wires at the seam. Figures of the column come from the release run of 1.3
        instances and their supplies
      - passed
    * - DRC of the windows that the seam crosses
-     - the windows that the runs drew, in the run record; most of the 25 were
-       not drawn
+     - passed on 20 of the 25, both bus-band windows among them, over
+       twelve draws (run record Column on the 1.4 block, and DRC of the seam
+       windows); the other five were not drawn. Markers of the rule classes
+       that stock blocks break lie near the seam only in the bus band, and
+       53 of the 66 were found at the block's own free edges too; the other
+       13 were not compared
    * - the bus through two instances, each with its own channel, APB and
        resets, and through eight
      - bit-exact against the model; the bus out equal to the bus in two and
@@ -861,8 +865,8 @@ What was run and what was not
        simulation of the column bench
      - passed, release run 1.3
    * - DRC of two abutted instances at the seam
-     - run on the windows that the draws took: six of the 25 seam windows,
-       by the release run and two further seeds; the rest not run
+     - passed on the windows that twelve draws took: 20 of the 25 seam
+       windows, both bus-band windows among them; five not run
    * - the seam across the ``clk`` window between two instances, flat
      - passed within ±60 ps, release run 1.3
    * - chip-level timing of the whole column, with the models or the netlist

@@ -260,3 +260,15 @@ in the file named in the first column.
      - 0
      - 0
      - 11,588
+   * - ``column_1_4.rst``
+     - working checkout at ``3e96dc1``
+     - column merged from the 1.4 block, whole sign-off with ``--record``:
+       SIGNOFF OPEN, 27 passed, mutants open on its tool row; seam sweep;
+       DRC of further seeds, 20 of 25 seam windows checked
+     - 128,978 (column)
+     - +57.1 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 23,176
