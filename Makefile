@@ -10,7 +10,7 @@ MODEL_FILES := $(wildcard tb/models/*.sv)
 MODEL_SOURCES := $(wildcard model/*.py) $(wildcard tests/cases/*.py) rtl/haarlem_ce.sv
 BENCH_TESTS := workload sizes patterns miso_siso reset_clk reset_apb coef_apb header errors frame shift back_to_back
 
-.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case contracts contracts-1-2 fault-proofs
+.PHONY: all vectors model-test bench sim signoff-ci signoff ci clean check-clock-report-case contracts contracts-1-2 contracts-push-write check-contracts-push-write-cases fault-proofs
 
 all: bench
 
@@ -88,6 +88,18 @@ contracts: vectors
 # Unit contracts on the release 1.2 copy, with the APB handshake contract
 contracts-1-2: eco12-vectors
 	scripts/contract_runs_1_2.sh $(BUILD)/contracts_1_2
+
+# A COEF_DATA write during the push after rst_n, on the 1.2 copy's register block. It fails on
+# the 1.2 RTL (a listed miss), so CI runs only its cases: a copy that holds the write until
+# the request falls must pass, and one whose push sends the wrong channel must fail.
+contracts-push-write: eco12-vectors
+	scripts/contract_push_write.sh $(BUILD)/contracts_push_write
+
+check-contracts-push-write-cases: eco12-vectors
+	scripts/contract_push_write.sh $(BUILD)/contracts_push_write_held tests/cases/contracts/push_write_held.patch
+	! scripts/contract_push_write.sh $(BUILD)/contracts_push_wrong_channel tests/cases/contracts/push_wrong_channel.patch \
+	  > $(BUILD)/contracts_push_wrong_channel.log
+	grep -qx 'push write outcome: FAIL (2)' $(BUILD)/contracts_push_wrong_channel.log
 
 # Faults that no test can see: proved equal to the RTL, and the proof seen failing on a fault
 # that changes a port

@@ -482,9 +482,13 @@ design. Rows F1 to F4 are what the work on the plan found.
        under the request. Only coefficient commands read the word, so no
        outcome changes, but the crossing's "held while the request is up"
        does not hold for that word.
-     - None. The contract's comment states the case, and no bench run
-       writes ``COEF_DATA`` during a push.
-     - a short bench of the register block alone, which was not kept
+     - None, since the 1.2 RTL is released and 1.4 changes metal only. The
+       contract's comment states the case, and no bench run writes
+       ``COEF_DATA`` during a push. A bench of the register block alone
+       runs the case: the outcome is right, the contract fails, and the
+       check stays a listed miss.
+     - ``make contracts-push-write`` (fails on 1.2, as listed) and
+       ``check-contracts-push-write-cases``
    * - F3
      - medium
      - The column's draw does change connections: it inverts or sticks the

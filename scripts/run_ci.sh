@@ -36,7 +36,7 @@ step scan-shift make scan-shift scan-shift-cases
 step reset-check make x-check x-check-cases
 step abutment-cases make check-abutment-cases check-handoff-cases check-eco-start-cases \
   check-eco12-start-cases
-step unit-faults make contracts contracts-1-2 fault-proofs column-scan-unread check-column-scan-unread-cases
+step unit-faults make contracts contracts-1-2 check-contracts-push-write-cases fault-proofs column-scan-unread check-column-scan-unread-cases
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -22,7 +22,7 @@ step() {
     failures+=("$name")
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|def compare|router check|rule check|antenna|wiring|clock spacing|column compare|seam sweep|contracts|eight|scan inputs|all passed|[0-9]+ failed)' \
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures:|scan shift|x check|slvt share|liberty agreement|pin order|clock trees|abutment|largest window|handoff|start check|def compare|router check|rule check|antenna|wiring|clock spacing|column compare|seam sweep|contracts|push write|eight|scan inputs|all passed|[0-9]+ failed)' \
     "build/signoff/$name.log" | head -n 60
 }
 
@@ -76,6 +76,7 @@ step eco12-change-nets make eco12-change-nets
 step eco12-clock-spacing-cases make check-eco12-clock-spacing-cases
 step eco12-clock-spacing make eco12-clock-spacing
 step eco12-contracts make contracts-1-2
+step eco12-push-write make check-contracts-push-write-cases contracts-push-write
 
 # Release 1.4: three nets of the 1.2 block routed again to the clock rule's spacing, with the same
 # checks and those of the route. The 1.2 step above keeps its failure, since the 1.2 DEF stays as
