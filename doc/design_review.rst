@@ -513,7 +513,7 @@ design. Rows F1 to F4 are what the work on the plan found.
        unchecked are named with this reason. Seeds were chosen by their
        draws, read from runs stopped before the deck started: 20 of the 25
        were checked, both bus-band windows among them, and the five that
-       none of 56 draws took were not. LVS and the router's rule check
+       none of 62 draws took were not. LVS and the router's rule check
        cover every shape at the seam.
      - the seam windows in the release record and in the run record of the
        column on 1.4

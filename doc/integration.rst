@@ -170,11 +170,12 @@ wires at the seam. Figures of the column come from the release run of 1.3
      - passed
    * - DRC of the windows that the seam crosses
      - passed on 20 of the 25, both bus-band windows among them, over
-       twelve draws (run record Column on the 1.4 block, and DRC of the seam
-       windows); the other five were not drawn. Markers of the rule classes
-       that stock blocks break lie near the seam only in the bus band, and
-       53 of the 66 were found at the block's own free edges too; the other
-       13 were not compared
+       thirteen draws (run records Column on the 1.4 block, and DRC of the
+       seam windows, and Release run with 1.4 and the column on it); the
+       other five were not drawn. Markers of the rule classes that stock
+       blocks break lie near the seam only in the bus band, and all 66 are
+       found at the block's own free edges too, 13 of them by count and
+       position range only
    * - the bus through two instances, each with its own channel, APB and
        resets, and through eight
      - bit-exact against the model; the bus out equal to the bus in two and
@@ -202,10 +203,11 @@ the via metal of clock nets, closer than the clock rule's double spacing: 24 nm
 on M5 and 32 nm on M6, against 48 and 64 nm. The technology's spacing was
 met, so DRC and the router's rule check were clean. 1.4 routes the three
 nets again with every other net held, and their new wires keep the clock
-rule. Figures of 1.4 come from its sign-off run on the working build (run
-record Release 1.4: the clock rule around the 1.2 reroute), since no release
-run from a fresh clone has included it yet. The column of release 1.3 is
-built on the 1.4 block from then on.
+rule. 1.4 gave SIGNOFF PASS on the working build (run record Release 1.4:
+the clock rule around the 1.2 reroute) and again in a release run from a
+fresh clone of ``0e45681`` with the same figures (run record Release run
+with 1.4 and the column on it). The column of release 1.3 is built on the
+1.4 block from then on.
 
 .. list-table::
    :header-rows: 1
@@ -865,7 +867,7 @@ What was run and what was not
        simulation of the column bench
      - passed, release run 1.3
    * - DRC of two abutted instances at the seam
-     - passed on the windows that twelve draws took: 20 of the 25 seam
+     - passed on the windows that thirteen draws took: 20 of the 25 seam
        windows, both bus-band windows among them; five not run
    * - the seam across the ``clk`` window between two instances, flat
      - passed within ±60 ps, release run 1.3

@@ -272,3 +272,16 @@ in the file named in the first column.
      - 0
      - 0
      - 23,176
+   * - ``release_1_4.rst``
+     - ``0e45681``, fresh clone
+     - 1.0, 1.1, 1.2, 1.4 and the column rebuilt, GDS and whole sign-off
+       with ``--release``: SIGNOFF PASS for the four blocks; the column's
+       sign-off stopped by the machine's memory and run again alone
+       (SIGNOFF FAIL, 28 passed, mutants on its tool row); 60 of 62 steps
+     - 128,978 (column)
+     - +57.1 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 23,176
