@@ -170,12 +170,11 @@ wires at the seam. Figures of the column come from the release run of 1.3
      - passed
    * - DRC of the windows that the seam crosses
      - passed on 20 of the 25, both bus-band windows among them, over
-       thirteen draws (run records Column on the 1.4 block, and DRC of the
+       fourteen draws (run records Column on the 1.4 block, and DRC of the
        seam windows, and Release run with 1.4 and the column on it); the
        other five were not drawn. Markers of the rule classes that stock
        blocks break lie near the seam only in the bus band, and all 66 are
-       found at the block's own free edges too, 13 of them by count and
-       position range only
+       found at the block's own free edges too, so the seam adds none
    * - the bus through two instances, each with its own channel, APB and
        resets, and through eight
      - bit-exact against the model; the bus out equal to the bus in two and
@@ -867,7 +866,7 @@ What was run and what was not
        simulation of the column bench
      - passed, release run 1.3
    * - DRC of two abutted instances at the seam
-     - passed on the windows that thirteen draws took: 20 of the 25 seam
+     - passed on the windows that fourteen draws took: 20 of the 25 seam
        windows, both bus-band windows among them; five not run
    * - the seam across the ``clk`` window between two instances, flat
      - passed within ±60 ps, release run 1.3

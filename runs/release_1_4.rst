@@ -30,10 +30,11 @@ The command took 12,258 s of wall time and passed 60 of its 62 steps::
 The first failure is the listed clock-rule miss of the 1.2 DEF (finding F1),
 which 1.4 fixes. The second is not a verdict. The kernel's out-of-memory
 killer stopped the column's sign-off 3,633 s in, with the signoff process at
-20.7 GB, while the router's rule check was the one check left. Our own DRC
+20.7 GB, while the router's rule check was still running. Our own DRC
 seed runs of the column were running beside it on the working checkout
-(below), and together they took the machine's 47 GB. Every other check of the
-column had passed by then, DRC, LVS and timing among them. The column's
+(below), and together they took the machine's 47 GB. By then the mutant
+check had failed on its ``tool:`` row and 25 checks had passed, DRC, LVS and
+timing among them. The column's
 sign-off was therefore run again in the same clone, alone, with the step's
 own command and out folder::
 
@@ -111,23 +112,38 @@ this run. Run alone on the working checkout, it fails as listed::
 DRC of the seam windows
 -----------------------
 
-A column draw that takes the lower instance's free south edge at
-x = 78.4 to 88.2 um was run to the end on the working checkout (``signoff run
-signoff/haarlem_ce_column.toml --only drc --seed 50 -j 4``, 3,620 s, ``drc``
-3 of 3). Its draw holds one seam window, x = 88.2 to 98.0 um, with the same
-51 unjudged markers as before. At the free south edge it shows 13
-V5.M6.AUX.2 markers at x = 86.35 to 88.10 um and 0.064 to 0.416 um above the
-edge, which are the count, x range and heights of the 13 window-8 markers
-above the seam (``runs/column_1_4.rst``). So those 13 stand at the block's
-own free edge too, and the seam adds none of the 66 unjudged markers near it.
-The seed-36 list that holds the window-8 markers is not on this machine, so
-the comparison is of the recorded count and ranges, not marker for marker.
+The 13 unjudged V5.M6.AUX.2 markers of seam window 8 (x = 78.4 to 88.2 um)
+had not been compared with a free edge (``runs/column_1_4.rst``). Two column
+draws were run to the end on the working checkout, one that takes the lower
+instance's free south edge in that window and one that takes the window at
+the seam::
 
-Seeds 56 to 61 were read as before, from runs stopped once their windows
-were written. They took seam windows 8, 24, 20, 22 and 23, 9, none, and 2, 9
-and 14. None took the five windows still unchecked (x = 49.0 to 58.8,
-68.6 to 78.4, 127.4 to 137.2 and 147.0 to 166.6 um), which 62 draws have now
-missed.
+   signoff run signoff/haarlem_ce_column.toml --only drc --seed 50 -j 4   3,620 s, drc 3 of 3
+   signoff run signoff/haarlem_ce_column.toml --only drc --seed 56 -j 8   1,887 s, drc 3 of 3
+
+Seed 50 also drew seam window 9 (x = 88.2 to 98.0 um, the same 51 markers
+as before), and seed 56 drew seam window 8 only. At the seam, seed 56 shows
+the 15 markers of that window (M4.S.5 2, V5.M6.AUX.2 13). The 13
+V5.M6.AUX.2 markers lie at x = 86.35 to 88.10 um and 0.064 to 0.416 um above
+the seam, and seed 50 shows the same 13 at the lower instance's free south
+edge, marker for marker, at the same x and the same height above the edge::
+
+  V5.M6.AUX.2 86.352 0.064 86.376 0.096      (x0, y0, x1, y1 in um, y from the edge)
+  V5.M6.AUX.2 86.784 0.320 86.808 0.352
+  V5.M6.AUX.2 87.792 0.384 87.816 0.416
+  ...                                         13 of 13 equal
+
+The two M4.S.5 markers were already found at the block's own north edge.
+So all 66 unjudged markers within 1 um of the seam stand at the block's free
+edges too, and the seam adds none.
+
+Seeds 56 to 61 were first read as before, from runs stopped once their
+windows were written. They took seam windows 8, 24, 20 to 23 (three of
+them), 9, none, and 2, 9 and 14. None took the five windows still unchecked
+(x = 49.0 to 58.8, 68.6 to 78.4, 127.4 to 137.2 and 147.0 to 166.6 um),
+which 62 draws have now missed. Seed 50's run and the stopped runs of seeds
+56 to 61 ran beside the release run's column sign-off, and they are what
+took its memory.
 
 What was not done
 -----------------
