@@ -264,7 +264,9 @@ and takes the channel number, the window shift and the enable for the whole
 symbol from that cycle. Carriers of ours outside an accepted symbol are
 ignored and get no estimate. While a symbol is open, a gap is judged against
 the channel number taken at its start, and a new start against the current
-channel number.
+channel number. A carrier of the open symbol's channel with ``cbus_in_sos``,
+when that channel is no longer the current one, ends the open symbol there
+with an error and starts nothing.
 
 Within an accepted symbol each cycle must carry the next carrier of ours. The
 first error of a symbol is the first of these:
@@ -341,7 +343,8 @@ pipeline are lost. The ``clk`` copy of the configuration returns to
 disabled with a reload request. The request is carried to the ``pclk`` side,
 which sends ``CTRL`` and ``SHIFT`` again. Until they arrive the channel
 accepts no symbol, and afterwards it starts at the next start of symbol of
-its channel. The grid is invalidated, so estimates warm up again (see the
+its channel. The reload after ``rst_n`` and the push after ``presetn`` reach
+the ``clk`` side within 16 ``pclk`` cycles after the reset ends. The grid is invalidated, so estimates warm up again (see the
 specification). ``ERRCNT`` and ``STATUS`` return to zero.
 
 While the ``pclk`` domain is in reset ``apb_pready``, ``apb_pslverr`` and
@@ -359,7 +362,8 @@ Addresses are byte offsets on ``apb_paddr``. Transfers follow APB with
 ``apb_pready``. A transfer to a register held in the ``pclk`` domain
 completes in its access cycle. A transfer that needs the ``clk`` domain holds
 ``apb_pready`` low until a request and acknowledge handshake with the ``clk``
-side completes, usually within eight ``pclk`` cycles. Apart from the
+side completes, with at most eight wait states, or at most 24 when the
+transfer first waits for the reload or push after a reset. Apart from the
 ``COEF_CMD`` case of release 1.0 and 1.1 under Where requests meet, a
 transfer that ends with ``apb_pslverr`` never changes a register. Bits
 outside the defined fields read as 0 and are not stored. While the ``pclk``
@@ -440,7 +444,9 @@ changes that symbol's results.
 ``STATUS`` and ``ERRCNT`` live in the ``clk`` domain, and every access to them
 goes through the handshake. A read returns a snapshot taken while the
 handshake was in the ``clk`` domain. ERROR is set when a symbol error is
-counted. NOEST is set when the time interpolator gives a zero estimate because
+counted. ERROR and ERRCNT take a symbol error, and NOEST a zero estimate, no
+later than the edge at which the estimate of the carrier concerned is due
+(edge n + ``LATENCY`` for a carrier or gap cycle at edge n). NOEST is set when the time interpolator gives a zero estimate because
 no stored estimate is valid, or the only one is provisional (a first estimate
 after the grid was invalidated, see the specification). OVERFLOW (from release
 1.1) is set by the clock edge at which the filter queue drops a value. RUNNING is the ``clk`` copy of ENABLE. BUSY is 1

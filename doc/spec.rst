@@ -328,7 +328,8 @@ which the window reads. The rest form the *body* of
 7 * floor(TAPS / 2) + 9 entries (37), which moves its oldest entry into the
 head once a cycle while the head has room. For a carrier of ours on
 ``cbus_in_*`` at rising edge n of ``clk``, its value enters the body at edge
-n + 24 and its window works at edge n + 130, which is the start for the first
+n + 24 and its window works at edge n + LATENCY - 6 (n + 130 at TAPS = 9),
+which is the start for the first
 carrier of a symbol and an advance for every later pilot-bearing carrier
 before the error. Tags compare modulo 512, and an entry is older than tag T
 when (T - tag) mod 512 lies between 1 and 255. At each edge, with the state
