@@ -27,6 +27,7 @@ include eco/eco.mk
 -include eco/release_1_2/eco.mk
 -include eco/release_1_2/checks.mk
 -include eco/release_1_4/eco.mk
+-include eco/release_1_5/eco.mk
 include column/column.mk
 include column/bench.mk
 include column/seam.mk
