@@ -44,30 +44,33 @@ bench: $(addprefix bench-,$(BENCH_TESTS))
 
 sim: $(addprefix sim-,$(BENCH_TESTS))
 
-# Sign-off groups that need only the sources: release 1.0 and the 1.2 copy in full, the 1.1
-# copy's lock and design, since the 1.2 bench holds every 1.1 case, and the column's lock,
-# design, bench and coverage. The four configurations run side by side, each with its own log.
+# Sign-off groups that need only the sources: release 1.0 and the 1.5 copy in full, the 1.2
+# copy's bench, the lock and design of the 1.1 copy and of 1.4, which has the 1.2 netlist,
+# and the column's lock, design, bench and coverage. The configurations run side by side, each
+# with its own log.
 SIGNOFF_CI = $(BUILD)/signoff
-signoff-ci: vectors eco-vectors eco12-vectors column-vectors
+signoff-ci: vectors eco-vectors eco12-vectors eco15-vectors column-vectors
 	mkdir -p $(SIGNOFF_CI)
 	signoff run signoff/haarlem_ce.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci \
 	  > $(SIGNOFF_CI)/ci.log 2>&1 & block=$$!; \
 	signoff run signoff/haarlem_ce_eco.toml --only lock,design --out $(SIGNOFF_CI)/ci_eco \
 	  > $(SIGNOFF_CI)/ci_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/haarlem_ce_eco12.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_eco12 \
+	signoff run signoff/haarlem_ce_eco12.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_eco12 \
 	  > $(SIGNOFF_CI)/ci_eco12.log 2>&1 & eco12=$$!; \
+	signoff run signoff/haarlem_ce_eco15.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_eco15 \
+	  > $(SIGNOFF_CI)/ci_eco15.log 2>&1 & eco15=$$!; \
 	signoff run signoff/haarlem_ce_column.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/ci_column \
 	  > $(SIGNOFF_CI)/ci_column.log 2>&1 & column=$$!; \
 	signoff run signoff/haarlem_ce_eco14.toml --only lock,design --out $(SIGNOFF_CI)/ci_eco14 \
 	  > $(SIGNOFF_CI)/ci_eco14.log 2>&1 & eco14=$$!; \
 	failed=0; \
-	for job in block:$$block eco:$$eco eco12:$$eco12 column:$$column eco14:$$eco14; do \
+	for job in block:$$block eco:$$eco eco12:$$eco12 eco15:$$eco15 column:$$column eco14:$$eco14; do \
 	  wait $${job#*:} || failed=1; done; \
-	for log in ci ci_eco ci_eco12 ci_column ci_eco14; do echo "== $$log"; cat $(SIGNOFF_CI)/$$log.log; done; \
+	for log in ci ci_eco ci_eco12 ci_eco15 ci_column ci_eco14; do echo "== $$log"; cat $(SIGNOFF_CI)/$$log.log; done; \
 	exit $$failed
 
 # The whole sign-off from this checkout, with the project's own checks
-signoff: vectors eco-vectors eco12-vectors column-vectors
+signoff: vectors eco-vectors eco12-vectors eco15-vectors column-vectors
 	scripts/run_signoff.sh $(SIGNOFF_ARGS)
 
 # Every CI step, with a closing count

@@ -23,7 +23,7 @@ step() {
   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|bench |check )' "build/ci/$name.log" | head -n 40
 }
 
-step model make model-test eco-model-test eco12-model-test
+step model make model-test eco-model-test eco12-model-test eco15-model-test
 step vectors make vectors
 step signoff make signoff-ci
 step column-eight make column8-short
@@ -35,7 +35,7 @@ step clock-report-case make check-clock-report-case
 step scan-shift make scan-shift scan-shift-cases
 step reset-check make x-check x-check-cases
 step abutment-cases make check-abutment-cases check-handoff-cases check-eco-start-cases \
-  check-eco12-start-cases
+  check-eco12-start-cases check-eco15-start-cases
 step unit-faults make contracts contracts-1-2 check-contracts-push-write-cases fault-proofs column-scan-unread check-column-scan-unread-cases
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -97,7 +97,25 @@ step eco14-abutment make eco14-abutment
 step eco14-handoff make eco14-handoff
 step eco14-clock-spacing make eco14-clock-spacing check-eco14-clock-spacing-start
 
-# Release 1.3: two 1.4 instances merged flat into the column, its sign-off, the seam swept
+# Release 1.5: the functional ECO on the 1.4 block, with the same checks, the new cases on the
+# 1.4 RTL and the clock rule on every net that it routed
+eco15=build/haarlem_ce_eco15/final
+step eco15-layout make eco15-synth eco15-views
+step eco15-signoff signoff run signoff/haarlem_ce_eco15.toml --out build/signoff/eco15 "$@"
+step eco15-bench-1-4-rtl make eco15-bench-1-4-rtl eco15-mend-reverts
+step eco15-scan-shift make eco15-scan-shift
+step eco15-reset-check make eco15-reset-check
+step eco15-clock-trees grep -qx 'clock trees: pass' build/haarlem_ce_eco15/reports/clock_final.txt
+step eco15-clock-corners make eco15-clock-corners
+step eco15-floorplan make eco15-floorplan
+step eco15-views make eco15-check-views
+step eco15-slvt-share python3 scripts/slvt_share.py $eco15/haarlem_ce.v
+step eco15-routed-timing cat $eco15/haarlem_ce_timing.txt
+step eco15-abutment make eco15-abutment
+step eco15-handoff make eco15-handoff
+step eco15-clock-spacing make eco15-clock-spacing check-eco15-clock-spacing-cases
+
+# Release 1.3: two 1.5 instances merged flat into the column, its sign-off, the seam swept
 # across the clock window, and the bus through eight instances
 step column-layout make column-layout column-picture
 step column-compare make column-compare check-column-compare-cases
