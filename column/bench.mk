@@ -3,7 +3,7 @@
 VERILATOR ?= verilator
 
 COLUMN_BUILD ?= $(BUILD)/column
-COLUMN_SOURCE := $(BUILD)/eco12/src
+COLUMN_SOURCE := $(BUILD)/eco15/src
 COLUMN_MODEL := $(COLUMN_SOURCE)/model
 COLUMN_VECTORS := $(COLUMN_BUILD)/vectors
 COLUMN8_VECTORS := $(COLUMN_BUILD)/vectors8
@@ -21,16 +21,16 @@ COLUMN_FAULTS := $(sort $(basename $(notdir $(wildcard column/faults/*.patch))))
   $(addprefix column8-vectors-,$(COLUMN8_RUNS)) $(addprefix column8-,$(COLUMN8_RUNS)) \
   $(addprefix column-fault-,$(COLUMN_FAULTS))
 
-# Vectors of the 1.2 model, written again when the model, its RTL's TAPS or the writer changes
+# Vectors of the 1.5 model, written again when the model, its RTL's TAPS or the writer changes
 column_vector_inputs = column/vectors.py $$(ls $(COLUMN_MODEL)/*.py) $(COLUMN_SOURCE)/rtl/haarlem_ce.sv
 
-column-vectors: eco12-source
+column-vectors: eco15-source
 	@inputs="$(column_vector_inputs)"; \
 	if $(STAMP) check $(COLUMN_VECTORS)/.stamp $$inputs; then echo "column vectors up to date"; \
 	else rm -rf $(COLUMN_VECTORS) && $(PYTHON) column/vectors.py --model $(COLUMN_MODEL) --out $(COLUMN_VECTORS) && \
 	  $(STAMP) write $(COLUMN_VECTORS)/.stamp $$inputs; fi
 
-$(addprefix column8-vectors-,$(COLUMN8_RUNS)): column8-vectors-%: eco12-source
+$(addprefix column8-vectors-,$(COLUMN8_RUNS)): column8-vectors-%: eco15-source
 	@inputs="$(column_vector_inputs)"; \
 	if $(STAMP) check $(COLUMN8_VECTORS)/$*/.stamp $$inputs; then echo "eight-level vectors $* up to date"; \
 	else rm -rf $(COLUMN8_VECTORS)/$* && \
@@ -70,7 +70,7 @@ endef
 
 COLUMN_BENCH_DIR := $(COLUMN_BUILD)/bench
 
-column-bench-build: eco12-source
+column-bench-build: eco15-source
 	$(call column_build,$(COLUMN_BENCH_DIR),haarlem_ce_column_tb,$(COLUMN_TOP_RTL),$(COLUMN_BENCH))
 
 column-bench: column-vectors column-bench-build
@@ -79,7 +79,7 @@ column-bench: column-vectors column-bench-build
 # Eight instances: four columns on one bus. The short run suits CI, the full one a release.
 COLUMN8_DIR := $(COLUMN_BUILD)/bench8
 
-column8-build: eco12-source
+column8-build: eco15-source
 	$(call column_build,$(COLUMN8_DIR),haarlem_ce_column8_tb,$(COLUMN_TOP_RTL),$(COLUMN_BENCH) $(COLUMN8_BENCH))
 
 $(addprefix column8-,$(COLUMN8_RUNS)): column8-%: column8-vectors-% column8-build
@@ -94,7 +94,7 @@ check-column-faults: $(addprefix column-fault-,$(COLUMN_FAULTS))
 	@[ -n "$(COLUMN_FAULTS)" ] || { echo "no fault patch in column/faults"; exit 1; }
 	@echo "column faults caught: $(COLUMN_FAULTS)"
 
-$(addprefix column-fault-,$(COLUMN_FAULTS)): column-fault-%: column-vectors eco12-source
+$(addprefix column-fault-,$(COLUMN_FAULTS)): column-fault-%: column-vectors eco15-source
 	@mkdir -p $(COLUMN_FAULT_DIR)/$*/column/rtl && cp $(COLUMN_TOP_RTL) $(COLUMN_FAULT_DIR)/$*/column/rtl/ && \
 	  patch -p1 --no-backup-if-mismatch -s -d $(COLUMN_FAULT_DIR)/$* < column/faults/$*.patch
 	$(call column_build,$(COLUMN_FAULT_DIR)/$*/bench,haarlem_ce_column_tb,$(COLUMN_FAULT_DIR)/$*/$(COLUMN_TOP_RTL),$(COLUMN_BENCH))

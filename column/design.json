@@ -1,28 +1,28 @@
 {
  "top": "haarlem_ce_column",
  "files": [
-  "build/eco12/src/rtl/haarlem_ce_pkg.sv",
-  "build/eco12/src/rtl/apb_clk_side.sv",
-  "build/eco12/src/rtl/apb_pclk_side.sv",
-  "build/eco12/src/rtl/apb_registers.sv",
-  "build/eco12/src/rtl/carrier_feedthrough.sv",
-  "build/eco12/src/rtl/clock_gate.sv",
-  "build/eco12/src/rtl/coef_sram.sv",
-  "build/eco12/src/rtl/complex_rotator.sv",
-  "build/eco12/src/rtl/frequency_interpolator.sv",
-  "build/eco12/src/rtl/grid_buffer.sv",
-  "build/eco12/src/rtl/grid_engine.sv",
-  "build/eco12/src/rtl/grid_sram.sv",
-  "build/eco12/src/rtl/haarlem_ce.sv",
-  "build/eco12/src/rtl/miso_separator.sv",
-  "build/eco12/src/rtl/phasor_cordic.sv",
-  "build/eco12/src/rtl/pilot_locator.sv",
-  "build/eco12/src/rtl/pilot_queue.sv",
-  "build/eco12/src/rtl/reset_sync.sv",
-  "build/eco12/src/rtl/sync_cell.sv",
-  "build/eco12/src/rtl/tap_window.sv",
-  "build/eco12/src/rtl/time_interpolator.sv",
-  "build/eco12/src/rtl/window_filter.sv",
+  "build/eco15/src/rtl/haarlem_ce_pkg.sv",
+  "build/eco15/src/rtl/apb_clk_side.sv",
+  "build/eco15/src/rtl/apb_pclk_side.sv",
+  "build/eco15/src/rtl/apb_registers.sv",
+  "build/eco15/src/rtl/carrier_feedthrough.sv",
+  "build/eco15/src/rtl/clock_gate.sv",
+  "build/eco15/src/rtl/coef_sram.sv",
+  "build/eco15/src/rtl/complex_rotator.sv",
+  "build/eco15/src/rtl/frequency_interpolator.sv",
+  "build/eco15/src/rtl/grid_buffer.sv",
+  "build/eco15/src/rtl/grid_engine.sv",
+  "build/eco15/src/rtl/grid_sram.sv",
+  "build/eco15/src/rtl/haarlem_ce.sv",
+  "build/eco15/src/rtl/miso_separator.sv",
+  "build/eco15/src/rtl/phasor_cordic.sv",
+  "build/eco15/src/rtl/pilot_locator.sv",
+  "build/eco15/src/rtl/pilot_queue.sv",
+  "build/eco15/src/rtl/reset_sync.sv",
+  "build/eco15/src/rtl/sync_cell.sv",
+  "build/eco15/src/rtl/tap_window.sv",
+  "build/eco15/src/rtl/time_interpolator.sv",
+  "build/eco15/src/rtl/window_filter.sv",
   "column/rtl/haarlem_ce_column.sv"
  ],
  "inc": [],
@@ -48,7 +48,7 @@
   "plusargs": ["+test=workload", "+test=reset_lower", "+test=reset_upper", "+test=reset_apb"]
  },
  "spec": "doc/spec.rst",
- "model": "build/eco12/src/model/haarlem_ce_model.py",
+ "model": "build/eco15/src/model/haarlem_ce_model.py",
  "macros": ["fakeram7_256x256", "fakeram_256x128"],
  "platform": "asap7",
  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/haarlem_ce_column_func.sdc"]},

@@ -8,7 +8,7 @@ COLUMN_SIGNOFF ?= build/signoff/column
 COLUMN_SEAM ?= $(BUILD)/column/seam
 COLUMN_SEAM_WINDOW ?= 60
 COLUMN_SEAM_STEP ?= 10
-COLUMN_SEAM_MODELS ?= $(BUILD)/haarlem_ce_eco14/handoff
+COLUMN_SEAM_MODELS ?= $(BUILD)/haarlem_ce_eco15/handoff
 COLUMN_SEAM_CASES := $(COLUMN_SEAM)/cases
 
 SEAM_DIR ?= $(COLUMN_SEAM)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the vectors of the column benches from the release 1.2 model."""
+"""Write the vectors of the column benches from the release 1.5 model."""
 
 import argparse
 import importlib.util
@@ -11,7 +11,7 @@ from types import SimpleNamespace
 import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_MODEL = ROOT / 'build' / 'eco12' / 'src' / 'model'
+DEFAULT_MODEL = ROOT / 'build' / 'eco15' / 'src' / 'model'
 NO_MEASURE = 0xFFFFFFFF
 
 # Channel and pclk phase of each level, from the bottom of the stack. No offset may be a
@@ -27,7 +27,7 @@ def import_model(folder):
     folder = Path(folder).resolve()
     for name in ('haarlem_ce_model.py', 'scenario.py', 'coefficients.py', 'vectors.py'):
         if not (folder / name).is_file():
-            raise SystemExit(f'no {name} in {folder}: run make eco12-source first')
+            raise SystemExit(f'no {name} in {folder}: run make eco15-source first')
     sys.path.insert(0, str(folder))
     import coefficients
     import haarlem_ce_model
@@ -419,7 +419,7 @@ SEEDS = dict(workload=2101, reset_lower=2505, reset_upper=2506, reset_apb=2606, 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--model', default=str(DEFAULT_MODEL), help='folder of the release 1.2 model')
+    parser.add_argument('--model', default=str(DEFAULT_MODEL), help='folder of the release 1.5 model')
     parser.add_argument('--levels', type=int, choices=sorted(CHANNELS), default=2)
     parser.add_argument('--out', help='default build/column/vectors, or build/column/vectors8 for 8 levels')
     parser.add_argument('--run', action='append', choices=COLUMN_RUNS + STACK_RUNS)

@@ -1,9 +1,9 @@
-# Sign-off configuration of the column: two instances of the release 1.4 block (the 1.2 netlist)
+# Sign-off configuration of the column: two instances of the release 1.5 block
 # abutted and merged flat
 include = "signoff/haarlem_ce_column.limits.toml"
 design = "column/design.json"
 
-# The 1.2 synthesis twice under the column's own wrapper, and the merged layout
+# The 1.5 synthesis twice under the column's own wrapper, and the merged layout
 [files]
 synth = "build/column/synth/haarlem_ce_column.v"
 def = "build/column/final/haarlem_ce_column.def"
@@ -123,7 +123,7 @@ reason = "the clk side holds its answer while the acknowledge is up, and the pcl
 # which the faults below plant. Keeping the block's top keeps every module under it.
 [[mutants.keep]]
 module = "haarlem_ce"
-reason = "the released 1.2 block, whose own sign-off draws its mutants"
+reason = "the released 1.5 block, whose own sign-off draws its mutants"
 
 [[fault]]
 patch = "column/faults/swapped_bus.patch"
