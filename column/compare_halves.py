@@ -226,6 +226,9 @@ def main():
                 halves[prefix].append((owner[len(prefix):], pin))
         shapes = route_shapes(text, 0)
         used = [p for p in offsets if halves[p]]
+        # A net that an ECO left with no pin belongs to the half that its name gives
+        if not used:
+            used = [p for p in offsets if name.startswith(p)]
         if len(used) == 1:
             prefix = used[0]
             block_name = name[len(prefix):] if name.startswith(prefix) else next(
