@@ -517,3 +517,96 @@ design. Rows F1 to F4 are what the work on the plan found.
        cover every shape at the seam.
      - the seam windows in the release record and in the run record of the
        column on 1.4
+
+Release 1.5
+-----------
+
+Release 1.5 mends four port-level faults of the 1.4 block in one functional
+ECO: the reference sequence in normal carrier mode of 8K, 16K and 32K, BUSY
+held by a symbol that a gap cut, the grid kept across a CHANNEL move with
+ENABLE at 1, and a start of the current channel ignored while a symbol of the
+previous channel is open. The plan was read once more, by one reviewer who
+had the requirements, the released project, the plan and the first RTL
+patch. Seven faults were shown; the plan as filed carries each fix or says
+why there is none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - test or run that covers it
+   * - V1
+     - medium
+     - The channel compare alone keeps a stale grid across a move away and
+       back: 8K PP4 on channel 2 up to l = 9, CHANNEL moved to a silent
+       channel and back with ENABLE at 1, l = 10 and 11 unseen, l = 14
+       taken with c = 10. INV is clear, the configuration and channel match
+       and the phase check expects 0, so the symbol is extrapolated from
+       estimates five symbols old with no flag.
+     - Every change of the ``clk`` copy of CHANNEL sets INV, as ENABLE
+       rising does. The compare of the symbol's own channel stays, for a
+       start of the old channel already on its way when CHANNEL moves.
+     - the CHANNEL part of the ``frame`` run (the move back reads fresh);
+       it fails on the first patch, which had the compare only
+   * - V2
+     - medium
+     - The 1.1 method routes every touched net again, clock leaves
+       included, and neither its route nor its repair draws the clock rule's
+       obstructions, which is how 1.2 came to finding F1.
+     - Every net whose wiring differs from the 1.4 DEF is held to the clock
+       rule: the signal nets against every clock shape, and the new shapes
+       of the clock leaves against the signal nets around them.
+     - ``make eco15-clock-spacing`` and its bad case
+   * - V3
+     - medium
+     - The model gave a cut symbol one busy span up to its last carrier plus
+       ``LATENCY``, and an open symbol busy to the end of the run, so it
+       could not express the new BUSY rule, and a run with no ``STATUS``
+       read would check nothing.
+     - The model holds BUSY for each carrier until its estimate leaves, and
+       for an open symbol only while it has no error.
+     - the BUSY part of the ``coef_apb`` run reads BUSY 0 and has a
+       ``COEF_CMD`` carried out in the idle stretch, and reads BUSY 1 with a
+       command refused while later carriers of the cut symbol pass
+   * - V4
+     - medium
+     - Faults 3 and 4 share one case, and the model's 400-cycle margin for a
+       ``CTRL`` write keeps every scenario away from the cycles where a
+       wrong mend differs (a compare of the current CHANNEL instead of the
+       symbol's, a move landing one to three cycles after a start).
+     - Each mend is taken out of the 1.5 RTL alone by a kept patch and its
+       run repeated: every removal fails its run, except that the compare of
+       the symbol's channel cannot be told apart at the ports once a move
+       sets INV, since the margin never lets a move land next to a start.
+       That weakness stays, and no sweep of the ``CTRL`` write around a
+       start was added.
+     - ``make eco15-mend-reverts``
+   * - V5
+     - low
+     - The plan gave no gate count, the start manifest and the list of
+       changed registers did not exist, and the frozen table named no
+       removed cell.
+     - The counts come from the synthesis and the change report (52,757
+       cells, 173 added by the change, 100 taken out, 19 hold buffers), the
+       1.4 manifest and the register list are committed, and the frozen
+       table names the 100 cells.
+     - ``eco15-synth``, ``check-eco15-start-cases``, sign-off ``frozen``
+   * - V6
+     - low
+     - A later carrier of a cut symbol raises BUSY only three edges after it
+       is sampled, and the interface still said that the filter reads the
+       SRAM in every cycle of a symbol.
+     - The interface states the lag and that those carriers never read the
+       SRAM, rewords the ``COEF_CMD`` paragraph, and adds the case to Where
+       requests meet.
+     - the BUSY part of ``coef_apb``
+   * - V7
+     - low
+     - The scenario's transmitter modulated pilots with the old sequence,
+       so a mend of the stripping alone would pass every run bit-exact.
+     - The transmitter and the stripping change in the same patch, and the
+       model's self-checks assert the three start states.
+     - ``make eco15-model-test``, the normal-mode part of ``sizes``

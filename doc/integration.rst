@@ -248,6 +248,73 @@ LEF abstract's obstructions, the SPEF and the Liberty models differ from 1.2
 because of the rerouted nets, and the SDCs of the views only in the register
 from which the port budgets are counted. The spare pool is that of 1.2.
 
+Release 1.5
+-----------
+
+Release 1.5 is a functional ECO on the routed 1.4 block. It changes what the
+chip and its software see in four places:
+
+- In normal carrier mode of 8K, 16K and 32K the pilots are now stripped with
+  the reference sequence as DVB-T2 aligns it, w(k + 48), w(k + 144) and
+  w(k + 288) (specification, Pilot geometry). Releases 1.0 to 1.4 took w(k) there and negated about half of the pilots, so their
+  estimates of those modes were wrong with no flag. 1K, 2K, 4K and every
+  extended mode are unchanged.
+- A ``CTRL`` write that moves CHANNEL with ENABLE kept at 1 now invalidates
+  the grid, so the new channel (or the old one after a move back) warms up
+  from fresh with NOEST set, as after ENABLE rising. Software needs no ENABLE
+  toggle around a channel change.
+- A start of symbol of the current channel is now taken while a symbol of the
+  previous channel is still open, and ends it. Before, the channel stayed
+  dead until the old channel sent a strobe.
+- An open symbol that already has its error no longer holds BUSY, so the
+  coefficient reload of Reset, configuration and coefficients below (clear
+  ENABLE, wait for BUSY to fall, write ``COEF_CMD``) completes after the FFT
+  stops in mid-symbol. Later carriers of that symbol raise BUSY again while
+  they pass, and a command then ends with ``apb_pslverr``.
+
+The latency, the throughput, the ports, the pin order and the register map
+are unchanged. The change adds 173 cells (12 registers) next to the logic
+they serve and 19 hold buffers, and takes out 100 cells of the old logic.
+Every other cell keeps its place, and the spare pool is left whole. The
+figures below come from the sign-off of the working build (run record
+Release 1.5 ECO). No release run from a fresh clone has been made of 1.5 yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - function, netlist, scan chains
+     - those of 1.2
+     - the four changes above; 12 new registers in chains 8 and 9
+   * - masks
+     - M1 to M7 and V1 to V6 change in the wiring of three nets
+     - every layer up to M7 and V6; M8, M9, V7 and V8 are those of 1.4
+   * - cells
+     - 64,489 routed
+     - 64,581 routed; no released cell moved or resized
+   * - setup at SS, hold at FF
+     - +57.3 ps, +9.6 ps
+     - +57.5 ps, +9.5 ps
+   * - ``clk`` insertion and skew at SS, TT, FF
+     - 317.2 / 38.4, 247.2 / 31.0, 210.1 / 31.9 ps
+     - the same
+   * - power and static IR drop
+     - 92.6 mW; 0.90% worst rail
+     - 92.6 mW; 0.90% worst rail
+   * - Liberty agreement
+     - 1,886 arcs per corner, worst 1.3 ps
+     - 1,886 arcs per corner, worst 1.3 ps
+   * - carrier-bus seam
+     - largest ±112.8 ps from the models
+     - unchanged, largest ±112.8 ps from the models
+   * - hand-off folder
+     - ``build/haarlem_ce_eco14/handoff``, release 1.4
+     - ``build/haarlem_ce_eco15/handoff``, release 1.5
+
+The column of release 1.3 is built on the 1.5 block from this release on.
+
 The column
 ----------
 

@@ -264,9 +264,12 @@ and takes the channel number, the window shift and the enable for the whole
 symbol from that cycle. Carriers of ours outside an accepted symbol are
 ignored and get no estimate. While a symbol is open, a gap is judged against
 the channel number taken at its start, and a new start against the current
-channel number. A carrier of the open symbol's channel with ``cbus_in_sos``,
-when that channel is no longer the current one, ends the open symbol there
-with an error and starts nothing.
+channel number. From release 1.5 a start of the current channel is taken
+even while a symbol of another channel is open (after a ``CTRL`` write moved
+CHANNEL), and it ends that symbol there. The old symbol's error was already
+counted at its first gap, so the start adds none. A carrier of the open
+symbol's channel with ``cbus_in_sos``, when that channel is no longer the
+current one, ends the open symbol there with an error and starts nothing.
 
 Within an accepted symbol each cycle must carry the next carrier of ours. The
 first error of a symbol is the first of these:
@@ -451,7 +454,11 @@ no stored estimate is valid, or the only one is provisional (a first estimate
 after the grid was invalidated, see the specification). OVERFLOW (from release
 1.1) is set by the clock edge at which the filter queue drops a value. RUNNING is the ``clk`` copy of ENABLE. BUSY is 1
 while an accepted symbol is open or any of its estimates or grid writes is
-still in the pipeline. RELOAD is 1 from a ``rst_n`` reset until the ``pclk``
+still in the pipeline. From release 1.5 an open symbol that already has its
+error no longer holds BUSY. Its later carriers leave as zero estimates and
+never read the coefficient SRAM. Each such carrier raises BUSY again from
+the third edge after it is sampled on ``cbus_in_*`` until its estimate has
+left. RELOAD is 1 from a ``rst_n`` reset until the ``pclk``
 side has sent the configuration again. A write of 1 to ERROR, NOEST or
 OVERFLOW clears it, unless the same cycle sets it again, in which case it
 stays set. Writes to
@@ -465,8 +472,8 @@ into ``COEF_DATA0`` to ``COEF_DATA3``. From release 1.2 a ``COEF_CMD``
 transfer ends normally exactly when its command was carried out, also when
 ``rst_n`` meets it, and with ``apb_pslverr`` exactly when it changed neither
 the SRAM, ``COEF_ADDR`` nor ``COEF_DATA``. A read of ``COEF_CMD`` is answered at
-once with 0. The filter reads the SRAM every cycle
-of a symbol, so the two never meet.
+once with 0. The filter reads the SRAM only for carriers of a symbol before
+its error, and those hold BUSY, so a command and a filter read never meet.
 
 An access to any other offset ends at once with ``apb_pslverr``, and reads
 as 0. Outside the access phase of a transfer (``apb_psel`` and
@@ -494,6 +501,17 @@ Where requests meet
    * - ``CTRL`` or ``SHIFT`` written during a symbol
      - the symbol in progress keeps its values; the next start of symbol takes
        the new ones
+   * - CHANNEL moved with ENABLE kept at 1, from release 1.5
+     - the move invalidates the grid, so the first symbol of the new channel
+       (or of the old one, after a move back) reads the grid fresh and warms
+       up with NOEST set, as after ENABLE rising. Software needs no ENABLE
+       toggle around a channel change
+   * - a symbol cut by a gap, then ENABLE cleared and no more carriers, from
+       release 1.5
+     - BUSY falls once the estimates and grid writes before the error have
+       left, and ``COEF_CMD`` is accepted. Later carriers of that symbol raise
+       BUSY again while they pass, and a ``COEF_CMD`` then ends with
+       ``apb_pslverr``
    * - ENABLE cleared during a symbol
      - that symbol completes with all its estimates; the next symbol is not
        accepted

@@ -141,11 +141,16 @@ has a scattered pilot on every pilot-bearing carrier with ph(q) = l mod Dy,
 which is the DVB-T2 rule (k - K_ext) mod (Dx Dy) = Dx (l mod Dy). P2 and
 frame closing symbols are not searched for pilots.
 
-The reference sequence w(k) comes from an 11-bit register s, set to all ones
-at k = 0. For each carrier in turn, w(k) is bit 10 of s, and s then shifts
-left by one with (bit 10 xor bit 8) entering at bit 0. This is the generator
-x^11 + x^2 + 1, indexed from bus carrier 0 in both carrier modes. The pilot's
-reference bit is r(k) = w(k) xor p, with p the header's reference bit. The
+The reference sequence w(n) comes from an 11-bit register s, set to all ones
+at n = 0. For each step, w(n) is bit 10 of s, and s then shifts left by one
+with (bit 10 xor bit 8) entering at bit 0. This is the generator
+x^11 + x^2 + 1. DVB-T2 indexes it in the extended carrier numbering, so bus
+carrier k takes w(k + E). E is 48, 144 and 288 in normal carrier mode of 8K,
+16K and 32K (the K_ext of the extended mode of the same size), and 0 in
+extended mode and at 1K, 2K and 4K. The locator loads s at bus carrier 0
+with the state E steps on: 0x7F6, 0x45C and 0x5EF, or all ones where E is 0.
+Releases 1.0 to 1.4 loaded all ones in every mode. The pilot's reference bit
+is r(k) = w(k + E) xor p, with p the header's reference bit. The
 locator strips the BPSK modulation: z = y when r(k) is 0, and
 z = sat(-y) when it is 1. The boost of the pilot amplitude is not divided
 out, so the estimates carry the pattern's pilot boost, which the equalizer
@@ -166,12 +171,16 @@ provisional bit, explained under MISO separation.
 
 A flag INV marks the grid as stale. It is set by a ``rst_n`` reset, by a
 carrier of ours with a start of symbol that is not accepted, by the ``clk``
-copy of ENABLE changing from 0 to 1, and by every symbol error (including an
+copy of ENABLE changing from 0 to 1, by the ``clk`` copy of CHANNEL changing
+(from release 1.5), and by every symbol error (including an
 error that the same start of symbol causes to the open symbol). At the start
 of each accepted symbol with a valid header, the symbol decides once whether
 it reads the grid as *fresh* (every entry invalid). It does when INV is set,
-or when its FFT size, carrier mode, pattern or MISO bit differs from the
-configuration that the grid was last written with. A data symbol also reads it
+or when its FFT size, carrier mode, pattern, MISO bit or (from release 1.5)
+channel number differs from the configuration that the grid was last written
+with. The channel number compared is the one that the symbol took at its
+start, so a symbol of the old channel that was already on its way when
+CHANNEL moved cannot hand its grid to the new channel. A data symbol also reads it
 fresh on a phase jump: when no frame start has been seen on any accepted
 symbol since the previous data symbol (this one included), and its phase is
 not (previous data phase + c - previous data c) mod Dy.

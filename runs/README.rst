@@ -260,6 +260,18 @@ in the file named in the first column.
      - 0
      - 0
      - 11,588
+   * - ``eco_1_5.rst``
+     - working checkout at ``474597c``
+     - four port faults of the 1.4 block mended by new cells on the routed
+       1.4 database, views and whole sign-off with ``--record``: SIGNOFF
+       PASS, 29 passed, after a run that failed on 15 bench runs
+     - 64,581
+     - +57.5 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,599
    * - ``column_1_4.rst``
      - working checkout at ``3e96dc1``
      - column merged from the 1.4 block, whole sign-off with ``--record``:

@@ -76,3 +76,18 @@ haarlem_ce_eco14,setup_slack_ns,0.057308
 haarlem_ce_eco14,synth_cells,52632
 haarlem_ce_eco14,timed_endpoints,72964
 haarlem_ce_eco14,wire_length_um,558183
+haarlem_ce_eco15,bench_latency_cycles,136
+haarlem_ce_eco15,bench_symbol_cycles,27977
+haarlem_ce_eco15,cell_area_um2,11599.4
+haarlem_ce_eco15,core_area_um2,70861.4
+haarlem_ce_eco15,die_area_um2,72020.9
+haarlem_ce_eco15,excepted_endpoints,1316
+haarlem_ce_eco15,exceptions,20
+haarlem_ce_eco15,hold_slack_ns,0.009538
+haarlem_ce_eco15,max_delays_ns,6.5
+haarlem_ce_eco15,period_ns,1
+haarlem_ce_eco15,power_mw,92.6064
+haarlem_ce_eco15,setup_slack_ns,0.057515
+haarlem_ce_eco15,synth_cells,52748
+haarlem_ce_eco15,timed_endpoints,73012
+haarlem_ce_eco15,wire_length_um,559266
