@@ -26,6 +26,39 @@ step() {
     "build/signoff/$name.log" | head -n 60
 }
 
+# The newest release and the column on it first: make builds the earlier blocks they start from,
+# and the sign-offs of the releases before, whose sources have not changed, follow
+# Release 1.5: the functional ECO on the 1.4 block, with the same checks, the new cases on the
+# 1.4 RTL and the clock rule on every net that it routed
+eco15=build/haarlem_ce_eco15/final
+step eco15-layout make eco15-synth eco15-views
+step eco15-signoff signoff run signoff/haarlem_ce_eco15.toml --out build/signoff/eco15 "$@"
+step eco15-bench-1-4-rtl make eco15-bench-1-4-rtl eco15-mend-reverts
+step eco15-scan-shift make eco15-scan-shift
+step eco15-reset-check make eco15-reset-check
+step eco15-clock-trees grep -qx 'clock trees: pass' build/haarlem_ce_eco15/reports/clock_final.txt
+step eco15-clock-corners make eco15-clock-corners
+step eco15-floorplan make eco15-floorplan
+step eco15-views make eco15-check-views
+step eco15-slvt-share python3 scripts/slvt_share.py $eco15/haarlem_ce.v
+step eco15-routed-timing cat $eco15/haarlem_ce_timing.txt
+step eco15-abutment make eco15-abutment
+step eco15-handoff make eco15-handoff
+step eco15-clock-spacing make eco15-clock-spacing check-eco15-clock-spacing-cases
+
+# Release 1.3: two 1.5 instances merged flat into the column, its sign-off, the seam swept
+# across the clock window, and the bus through eight instances
+step column-layout make column-layout column-picture
+step column-compare make column-compare check-column-compare-cases
+step column-scan-unread make column-scan-unread check-column-scan-unread-cases
+# Ten cores: each timing session of the column holds about 3 GB beside the command's own 19 GB
+step column-signoff signoff run signoff/haarlem_ce_column.toml -j 10 --out build/signoff/column "$@"
+# The sweep's bad case (make check-column-seam-cases, a window of +-150 ps that must fail on
+# hold) takes as long again, and runs outside the release
+step column-seam-sweep make column-seam-sweep
+step column-eight make column8-full
+
+# Release 1.0
 step layout make layout views
 step signoff signoff run signoff/haarlem_ce.toml --out build/signoff/full "$@"
 step scan-shift make scan-shift SCAN_NETLIST=$final/haarlem_ce.v
@@ -96,36 +129,6 @@ step eco14-changed-paths make eco14-changed-paths eco14-rerouted-paths
 step eco14-abutment make eco14-abutment
 step eco14-handoff make eco14-handoff
 step eco14-clock-spacing make eco14-clock-spacing check-eco14-clock-spacing-start
-
-# Release 1.5: the functional ECO on the 1.4 block, with the same checks, the new cases on the
-# 1.4 RTL and the clock rule on every net that it routed
-eco15=build/haarlem_ce_eco15/final
-step eco15-layout make eco15-synth eco15-views
-step eco15-signoff signoff run signoff/haarlem_ce_eco15.toml --out build/signoff/eco15 "$@"
-step eco15-bench-1-4-rtl make eco15-bench-1-4-rtl eco15-mend-reverts
-step eco15-scan-shift make eco15-scan-shift
-step eco15-reset-check make eco15-reset-check
-step eco15-clock-trees grep -qx 'clock trees: pass' build/haarlem_ce_eco15/reports/clock_final.txt
-step eco15-clock-corners make eco15-clock-corners
-step eco15-floorplan make eco15-floorplan
-step eco15-views make eco15-check-views
-step eco15-slvt-share python3 scripts/slvt_share.py $eco15/haarlem_ce.v
-step eco15-routed-timing cat $eco15/haarlem_ce_timing.txt
-step eco15-abutment make eco15-abutment
-step eco15-handoff make eco15-handoff
-step eco15-clock-spacing make eco15-clock-spacing check-eco15-clock-spacing-cases
-
-# Release 1.3: two 1.5 instances merged flat into the column, its sign-off, the seam swept
-# across the clock window, and the bus through eight instances
-step column-layout make column-layout column-picture
-step column-compare make column-compare check-column-compare-cases
-step column-scan-unread make column-scan-unread check-column-scan-unread-cases
-# Ten cores: each timing session of the column holds about 3 GB beside the command's own 19 GB
-step column-signoff signoff run signoff/haarlem_ce_column.toml -j 10 --out build/signoff/column "$@"
-# The sweep's bad case (make check-column-seam-cases, a window of +-150 ps that must fail on
-# hold) takes as long again, and runs outside the release
-step column-seam-sweep make column-seam-sweep
-step column-eight make column8-full
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
