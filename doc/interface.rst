@@ -264,10 +264,11 @@ and takes the channel number, the window shift and the enable for the whole
 symbol from that cycle. Carriers of ours outside an accepted symbol are
 ignored and get no estimate. While a symbol is open, a gap is judged against
 the channel number taken at its start, and a new start against the current
-channel number. From release 1.5 a start of the current channel is taken
-even while a symbol of another channel is open (after a ``CTRL`` write moved
-CHANNEL), and it ends that symbol there. The old symbol's error was already
-counted at its first gap, so the start adds none. A carrier of the open
+channel number. From release 1.5 a start of the current channel ends an open
+symbol of another channel there (after a ``CTRL`` write moved CHANNEL),
+whether the ``clk`` side is enabled or not, and it is accepted when it is
+enabled. The old symbol's error was already counted at its first gap, so the
+start adds none. A carrier of the open
 symbol's channel with ``cbus_in_sos``, when that channel is no longer the
 current one, ends the open symbol there with an error and starts nothing.
 
