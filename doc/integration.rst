@@ -277,7 +277,8 @@ are unchanged. The change adds 173 cells (12 registers) next to the logic
 they serve and 19 hold buffers, and takes out 100 cells of the old logic.
 Every other cell keeps its place, and the spare pool is left whole. The
 figures below come from the sign-off of the working build (run record
-Release 1.5 ECO). No release run from a fresh clone has been made of 1.5 yet.
+Release 1.5 ECO), and the release run of ``370cfe8`` from a fresh clone gave
+the same (run record Release run with 1.5 and the column on it).
 
 .. list-table::
    :header-rows: 1

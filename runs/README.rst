@@ -297,3 +297,16 @@ in the file named in the first column.
      - 0
      - 0
      - 23,176
+   * - ``release_1_5.rst``
+     - ``370cfe8``, fresh clone
+     - 1.5 and the column on it, then 1.0, 1.1, 1.2 and 1.4, rebuilt, GDS
+       and whole sign-off with ``--release``: SIGNOFF PASS for the five
+       blocks; the column SIGNOFF FAIL, 28 passed, mutants on its tool
+       row; 74 of 77 steps
+     - 129,162 (column)
+     - +57.0 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 23,199
