@@ -506,7 +506,10 @@ Where requests meet
      - the move invalidates the grid, so the first symbol of the new channel
        (or of the old one, after a move back) reads the grid fresh and warms
        up with NOEST set, as after ENABLE rising. Software needs no ENABLE
-       toggle around a channel change
+       toggle around a channel change. A move that reaches the ``clk`` side
+       at edge n + 2 to n + 4, for a start of the old channel sampled at edge
+       n, leaves that symbol on the old channel but makes it read the grid
+       fresh
    * - a symbol cut by a gap, then ENABLE cleared and no more carriers, from
        release 1.5
      - BUSY falls once the estimates and grid writes before the error have
